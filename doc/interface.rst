@@ -1,0 +1,172 @@
+Propagation emulator: interface
+===============================
+
+This document gives what is seen at the ports and registers of
+``propagation_emulator`` and of its partition ``channel_group``. Arithmetic,
+latency, records and resets are defined in the design specification.
+
+Top-level ports
+---------------
+
+===== ================ ===== ========= =============================================
+edge  port             width direction meaning
+===== ================ ===== ========= =============================================
+west  lane_valid       8     in        sample valid, one bit per lane
+west  lane_slot        16    in        slot tag, bits 2k+1:2k for lane k
+west  lane_sample      192   in        bits 24k+23:24k for lane k, I high, Q low
+west  epoch_strobe     1     in        one-cycle pulse with a slot-0 sample
+east  band_valid       3     out       one bit per band (0 L1, 1 L2, 2 L5)
+east  band_sample      108   out       bits 36b+35:36b for band b, I high, Q low
+south reg_req          1     in        register request (clk_reg)
+south reg_write        1     in        1 write, 0 read
+south reg_addr         16    in        byte address, bits 1:0 ignored
+south reg_wdata        32    in        write data
+south reg_ack          1     out       register acknowledge (clk_reg)
+south reg_rdata        32    out       read data, valid while reg_ack is high
+south clk_core         1     in        800 MHz core clock
+south clk_reg          1     in        100 MHz register clock
+south rst_core_n       1     in        core reset, active low, asynchronous
+south rst_reg_n        1     in        register reset, active low, asynchronous
+south scan_en          1     in        scan shift enable
+south test_mode        1     in        held high in shift mode
+south scan_in          18    in        scan chain inputs
+south scan_out         18    out       scan chain outputs
+===== ================ ===== ========= =============================================
+
+All inputs but the register port are sampled on the rising edge of clk_core and
+all outputs but the register port are launched from it. The register port is
+timed on clk_reg. Scan chains 2g and 2g+1 run through group g, chain 16 through
+the top's clk_core flops and chain 17 through its clk_reg flops. Before scan
+insertion ``scan_out`` is driven low.
+
+Register port protocol
+----------------------
+
+The port uses a four-phase handshake on clk_reg:
+
+1. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They must stay stable while ``reg_req`` is high.
+2. The port executes the access once in the clk_core domain and raises
+   ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high;
+   otherwise it is zero.
+3. The host lowers ``reg_req``. The port then lowers ``reg_ack``.
+4. The host may raise ``reg_req`` again once ``reg_ack`` is low.
+
+An access takes about eight clk_reg cycles. ``reg_ack`` falls in the cycle in
+which ``rst_reg_n`` falls, and is low while the register reset lasts. A core
+reset reaches the register side through a three-stage synchronizer, so
+``reg_ack`` falls within four clk_reg cycles after ``rst_core_n`` falls and
+stays low until the core is out of reset again; it never changes outside the
+clk_reg timing. An access whose request is seen while the core is in reset is
+executed once after the core reset ends. An access that was executed before a
+core reset is not executed again; its acknowledge may be seen before the reset
+or after it ends.
+
+Address map
+-----------
+
+``reg_addr[15:12]`` selects the target and ``reg_addr[11:0]`` is the byte offset
+within it. Targets 0 to 7 are the groups, target 8 the top. Reads of an unused
+target or offset return zero and writes to them are ignored; both are
+acknowledged.
+
+Top registers (target 8)
+
+====== ============ ===== =====================================================
+offset name         type  bits
+====== ============ ===== =====================================================
+0x000  ID           ro    [31:8] 0x50454D, [7:4] ALLPASS_SECTIONS, [3:0] 1
+0x004  GROUP_RUN    rw    [7:0] requested run bit per group, applied at a strobe
+0x008  EPOCH        ro    [7:0] strobes counted since core reset, modulo 256
+0x00C  STATUS       rw1c  [0] strobe_misaligned (sticky); [15:8] running groups
+                          (read only)
+====== ============ ===== =====================================================
+
+``strobe_misaligned`` is set by a strobe that arrives a number of cycles after
+the previous strobe that is not a multiple of four.
+
+Group registers (targets 0 to 7)
+
+====== ============= ===== ====================================================
+offset name          type  bits
+====== ============= ===== ====================================================
+0x000  RECORD_LO     rw    low half of the record word to write, or read back
+0x004  RECORD_HI     rw    high half
+0x008  RECORD_CTRL   wo    [7:0] memory address {channel, slot, word};
+                           [8] 0 commit RECORD_HI:RECORD_LO to memory,
+                           1 read memory into RECORD_HI:RECORD_LO
+0x00C  CHANNEL_BAND  rw    [2s+1:2s] band of channel s (0 L1, 1 L2, 2 L5, 3 none)
+0x010  STATUS        rw1c  [3:0] underflow per channel, [4] input_error (sticky);
+                           [11:8] live channels, [12] running (read only)
+0x014  EPOCH         ro    [7:0] the group's epoch counter
+0x018  COMPLETE_LO   ro    complete flags of channels 0 and 1 (bit 16s+slot)
+0x01C  COMPLETE_HI   ro    complete flags of channels 2 and 3
+====== ============= ===== ====================================================
+
+A write to a rw1c register clears the bits written as one. All registers reset
+to zero on core reset.
+
+Where requests meet
+-------------------
+
+Record prefetch against register access to the record memory
+  The prefetch has priority. A ``RECORD_CTRL`` access waits while a prefetch
+  burst (four reads) is under way and is executed in the first free cycle, so
+  it waits at most four clk_core cycles, and its acknowledge follows its
+  execution.
+
+Record commit against the epoch switch
+  A record is staged only if its slot was complete when the prefetch read its
+  first word, and committing any word of a slot clears that slot's flag. A
+  commit of word 3 in the same cycle as a strobe sets the flag after that
+  strobe's switch has been decided, so the record is used at its own epoch if
+  that is still to come, and dropped otherwise.
+
+Rewriting a staged record
+  Once staged, a record is held in the staging registers. Rewriting its slot
+  in memory does not change it; the new contents are used only if the slot's
+  flag is set again before the prefetch for that epoch, which happens only when
+  nothing is staged.
+
+GROUP_RUN against a strobe
+  The groups and the hub sample the run bits in the same clk_core cycle of each
+  strobe, so a write in any cycle applies to every consumer at the same strobe.
+
+A reset during a transfer
+  See the design specification's section on resets. Each access is executed
+  exactly once, whether a core reset falls before, during or after its
+  execution.
+
+Partition ports (``channel_group``)
+-----------------------------------
+
+===== ============== ===== ========= ============================================
+edge  port           width direction meaning
+===== ============== ===== ========= ============================================
+west  in_valid       1     in        sample valid
+west  in_slot        2     in        slot tag
+west  in_sample      24    in        I [23:12], Q [11:0]
+west  in_epoch       1     in        epoch strobe, with a slot-0 sample
+east  out_valid      1     out       output sample valid (group running)
+east  out_slot       2     out       slot of the output sample
+east  out_band       2     out       band of the channel (3 none)
+east  out_sample     32    out       I' [31:16], Q' [15:0]
+south clk_core       1     in        core clock
+south rst_n          1     in        synchronized core reset, active low
+south cfg_req        1     in        configuration request, held until cfg_ack
+south cfg_write      1     in        1 write, 0 read
+south cfg_addr       8     in        byte offset of a group register
+south cfg_wdata      32    in        write data
+south cfg_run        1     in        requested run bit, applied at in_epoch
+south cfg_ack        1     out       one-cycle acknowledge
+south cfg_rdata      32    out       read data, valid with cfg_ack
+south scan_en        1     in        scan shift enable
+south scan_in        2     in        scan chain inputs
+south scan_out       2     out       scan chain outputs
+===== ============== ===== ========= ============================================
+
+The configuration bus is synchronous to clk_core. The top raises ``cfg_req``
+to one group with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and holds them
+until the group answers with ``cfg_ack`` for one cycle; ``cfg_req`` then falls
+in the next cycle. A group answers a register access in the cycle after the
+request and a record memory access when the memory is free.

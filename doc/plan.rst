@@ -1,0 +1,328 @@
+Propagation emulator: design specification
+==========================================
+
+The propagation emulator applies the atmospheric effects of the ionosphere and
+troposphere to 32 complex baseband satellite channels and sums them into three
+band streams (L1, L2, L5). Each channel is delayed by a programmed amount through
+an SRAM delay buffer and a cubic Farrow interpolator, passed through a cascade of
+first-order allpass sections for dispersive group delay, and rotated in carrier
+phase by an NCO. Every parameter ramps once per channel sample from start and rate
+values held in per-epoch records.
+
+The design is built as eight identical hardened partitions, ``channel_group``
+(instances ``u_group0`` to ``u_group7``), under the top level
+``propagation_emulator``. The kit is ASAP7, and the core clock runs at 800 MHz at
+the SS corner (0.63 V, 100 C) with end-of-life derates applied on top of 5% OCV.
+
+Clocks, modes and levels
+------------------------
+
+========== ========= ================================================
+clock      period    use
+========== ========= ================================================
+clk_core   1.25 ns   datapath, records, band sums (10 ns in ``shift``)
+clk_reg    10 ns     register port handshake, asynchronous to clk_core
+========== ========= ================================================
+
+There are two modes. ``func`` is normal operation. ``shift`` loads and unloads
+the scan chains with both clocks at 10 ns, ``scan_en`` high and ``test_mode``
+high. Every flop is a scan flop except the flops of the reset synchronizers.
+
+``ALLPASS_SECTIONS`` (1 to 3, planned 2) sets the number of allpass sections per
+channel, written N below. It changes latency by four cycles a section and leaves
+throughput alone.
+
+Sample format and interleave
+----------------------------
+
+Lane k (0 to 7) feeds group k. A lane carries one complex sample per clk_core
+cycle: ``lane_sample[24k+23:24k+12]`` is I and ``lane_sample[24k+11:24k]`` is Q,
+both 12-bit two's complement. The lane's slot tag ``lane_slot[2k+1:2k]`` names
+the channel within the group, and the lanes rotate over slots 0, 1, 2, 3 so that
+each channel gets one sample every four cycles (200 MS/s). Channel 4k+s is slot s
+of group k. All lanes carry the same slot in the same cycle.
+
+``epoch_strobe`` is a one-cycle pulse that arrives in the same cycle as a slot-0
+sample. The four samples that start at that slot-0 cycle form the first instant
+of the new epoch. An *instant* is the set of four consecutive samples, slots 0
+to 3, of one lane; instant m of every channel is output together.
+
+Each group keeps its own slot counter. The counter is reset to 0 by core reset,
+advances every cycle, and is forced so that the sample that arrives with the
+strobe is slot 0. A sample whose ``lane_valid`` bit is low, or whose tag differs
+from the group's counter, is replaced by zero and sets the sticky bit
+``input_error`` in the group's ``STATUS`` register. The datapath never stalls, so
+its latency is fixed.
+
+Channel sample arithmetic
+-------------------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic right shift (floor
+division by a power of two). ``sat16`` limits a value to -32768 to 32767 and
+``sat18`` to -131072 to 131071. Each channel's samples are numbered n from the
+start of its group (n = 0 is the sample that arrives with the strobe at which the
+group starts). I and Q are processed alike; the equations are written for one
+component.
+
+Parameters
+~~~~~~~~~~
+
+At the switch to a record (k = 0 is the sample that arrives with the record's
+strobe) and at every later sample of the channel until the next switch:
+
+============ ================================================== ==============
+parameter    value at sample k                                  format
+============ ================================================== ==============
+delay D      (delay_start + k * sext48(delay_rate)) mod 2^48    Q7.41 unsigned
+phase        (phase_start + k * phase_rate) mod 2^32            cycles / 2^32
+coefficient  acc = (coef_start << 16) + k * sext32(coef_rate)   a = acc[31:20]
+             mod 2^32, for each section s                       Q1.11 signed
+============ ================================================== ==============
+
+``delay_rate`` is 32-bit signed with 41 fraction bits (at most 2^-10 sample per
+sample), ``coef_rate`` is 16-bit signed. Where no record is staged at a strobe,
+every value keeps ramping (k continues).
+
+Delay buffer and tap window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sample of a running group is written to its channel's circular buffer of
+128 samples, zero where the input was invalid. The effective delay is the
+programmed one limited to the buffer's reach::
+
+    d_int = D[47:41]
+    Deff  = 4.0    if d_int < 4
+            125.0  if d_int >= 125
+            D      otherwise
+
+The read position of sample n is P = n - Deff in Q8.41, taken modulo 2^49. Its
+integer part i = P[48:41] is an 8-bit sample index (modulo 256) and
+f = P[40:26] is the 15-bit fraction. The sample at position i + f is interpolated
+from a window of four stored samples.
+
+The channel keeps its four newest taps in registers as a window with base b
+(samples b to b+3) and a flag ``window_valid``. With the target base
+t = i - 1 and delta = (t - b) mod 256:
+
+* If ``window_valid`` and delta <= 3, the window advances: b' = b + min(delta, 2),
+  and the samples b+4 to b'+3 (at most two) are read from the buffer.
+* Otherwise the window is reloaded: b' = t with bit 0 cleared, and all four
+  samples b' to b'+3 are read.
+
+The offset o = t - b' is 0 or 1. With o = 1 the window is one sample older than
+centred and the cubic is evaluated one interval off centre; the next visit that
+can advance re-centres it. ``window_valid`` is cleared by the group's datapath
+reset and while the channel is not live.
+
+A tap is replaced by zero when its sample was written before the group started:
+sample j is used only if (n - j) mod 256 is below the number of the channel's
+samples written since the start (counting sample n, saturating at 255). A channel
+that is not live (below) gets four zero taps.
+
+Minimum and maximum delay. The newest tap, i + 2, must already be in the buffer
+when it is read, and the oldest, b' >= i - 2, must not have been overwritten.
+Samples are written in pairs (one 64-bit word holds samples 2w and 2w+1), and
+the word that completes a pair is written at the same clock edge at which the
+read of that sample's window is taken, so it cannot be read then. At the read
+of sample n the newest readable sample is n - 2 (n odd) or n - 1 (n even), and
+the oldest is n - 127 (n odd) or n - 128 (n even). This gives
+4.0 <= Deff <= 125.0, the limits applied above.
+
+Farrow interpolator
+~~~~~~~~~~~~~~~~~~~
+
+With taps x0..x3 = samples b'..b'+3 and the position u = o * 2^15 + f (unsigned
+Q1.15, 0 <= u < 2), the cubic Lagrange polynomial is evaluated in Horner form
+with coefficients scaled by six::
+
+    c3 = (x3 - x0) + 3 * (x1 - x2)
+    c2 = 3 * (x0 + x2) - 6 * x1
+    c1 = 6 * x2 - 2 * x0 - 3 * x1 - x3
+    c0 = 6 * x1
+    h2 = c2 + ((c3 * u) >>> 15)
+    h1 = c1 + ((h2 * u) >>> 15)
+    h0 = c0 + ((h1 * u) >>> 15)
+    y  = sat16((h0 * 21845) >>> 15)
+
+The result is four times the interpolated 12-bit sample (21845 / 2^15 is 2/3 of
+the six-fold sum), which leaves a guard bit above the largest interpolated value
+(4 * 2047 * 1.25 < 16384). Word widths that hold every value: c3 16 bits,
+c2 17, c1 17, h2 18, h1 20, h0 22 (signed).
+
+Allpass sections
+~~~~~~~~~~~~~~~~
+
+Section s (0 first) takes x from the interpolator or the previous section and
+keeps per channel its last input x' and last output y'::
+
+    d = sat16(x - y')
+    y = sat16(((a * d + 1024) >>> 11) + x')
+
+a is the section's 12-bit coefficient for the sample. Both saturations are
+needed because the peak gain of one section is 1 + 2|a|, up to three, and the
+sections add up. x' and y' read as zero at the first sample after the channel
+goes live and while it is not live, so the recursion always restarts from a
+known state.
+
+Carrier rotator
+~~~~~~~~~~~~~~~
+
+The 10-bit angle index is q = phase[31:22]. The sine table holds
+T[j] = round(32767 * sin(2 pi j / 1024)) for j = 0 to 256. With q1 = q[9:8]
+and r = q[7:0]::
+
+    sin(q) = T[r]  (q1 = 0),  T[256 - r]  (q1 = 1),
+             -T[r] (q1 = 2),  -T[256 - r] (q1 = 3)
+    cos(q) = sin((q + 256) mod 1024)
+    I' = sat16((I * cos - Q * sin + 16384) >>> 15)
+    Q' = sat16((I * sin + Q * cos + 16384) >>> 15)
+
+Live channels and group output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel becomes live when a record is applied to it at a strobe and stays live
+until its group stops. A channel that is not live outputs zero (its taps are
+zero, so its allpass state stays zero). The group's output for sample n of
+channel s carries ``out_slot`` = s, the channel's band from ``CHANNEL_BAND``, and
+``out_sample`` = {I', Q'}.
+
+Band sums
+~~~~~~~~~
+
+For band b (0 L1, 1 L2, 2 L5) and each component, the hub sums the outputs of
+all running groups whose channel's band is b over the four slots of an instant::
+
+    acc = sum over groups g and slots s of (band(g, s) == b) ? sample(g, s) : 0
+    band_sample = sat18(acc >>> 2)
+
+``band_sample[36b+35:36b+18]`` is I and ``band_sample[36b+17:36b]`` is Q.
+``band_valid[b]`` is high for one cycle in four, in the cycle that carries an
+instant, from the first instant after the first strobe that follows core reset.
+
+Latency
+~~~~~~~
+
+If the slot-0 sample of instant m is presented at the west pins in cycle c, the
+band output of instant m is presented at the east pins in cycle c + 25 + 4N
+(33 with two sections), plus four cycles for each sample of programmed delay: an
+impulse on channel sample m with an integer delay D appears in the band output of
+instant m + D. Counted per unit:
+
+==================================================================== ======
+segment                                                              cycles
+==================================================================== ======
+top pin register, spine mid stage, group input register             3
+delay buffer (address, macro read, read-data register)               3
+Farrow interpolator                                                   6
+allpass sections                                                      4N
+carrier rotator                                                       4
+group output register                                                 1
+hub masking and adder tree, accumulation, east stage, output register 5
+wait for slots 1 to 3 of the instant                                  3
+total with N = 2                                                      33
+==================================================================== ======
+
+The limit is 36 cycles with two sections, four more for each added section.
+
+Records and epochs
+------------------
+
+Each channel has sixteen record slots of four 64-bit words in its group's record
+memory (a 256x64 single-port macro, address {channel[1:0], slot[3:0],
+word[1:0]}). The record for epoch e goes into slot e mod 16 and carries e's low
+eight bits as its tag.
+
+===== ======= ===================================================
+word  bits    field
+===== ======= ===================================================
+0     47:0    delay_start (Q7.41 unsigned)
+0     55:48   epoch tag
+0     63:56   reserved, written as zero
+1     31:0    delay_rate (signed, 41 fraction bits)
+1     63:32   phase_start
+2     31:0    phase_rate
+2     47:32   coef_start of section 0
+2     63:48   coef_rate of section 0
+3     15:0    coef_start of section 1
+3     31:16   coef_rate of section 1
+3     47:32   coef_start of section 2
+3     63:48   coef_rate of section 2
+===== ======= ===================================================
+
+Fields of sections beyond ``ALLPASS_SECTIONS`` are ignored.
+
+Each record slot has a complete flag in a flop, cleared by core reset. Committing
+word 3 sets it and committing any other word of the slot clears it, so a record
+is complete only after its last word, and memory contents from before a reset or
+from power-up are never taken for a record.
+
+Every group counts strobes in an 8-bit epoch counter, cleared by core reset only
+(the strobe starting epoch e leaves the counter at e). For each channel the
+prefetch reads the slot of epoch E + 1, where E is the current count, as soon as
+that slot is complete, nothing is staged for the channel and the memory is free.
+It reads the four words into the channel's staging registers and clears the
+complete flag. If the tag differs from (E + 1) mod 256 the record is dropped
+(its epoch has passed) and nothing is staged.
+
+At the strobe that starts epoch E + 1, a channel with a staged record switches to
+it at the sample that arrived with the strobe and becomes live. A channel
+without one keeps ramping and sets its ``underflow`` bit. Its next record is then
+that of the following epoch, so a late record costs exactly one epoch, and a lost
+or extra strobe is recovered at the first strobe whose number matches a staged
+record.
+
+Strobes may come 64 clk_core cycles apart while the queues hold records: the
+prefetch needs 16 memory cycles for a group. The sustained epoch period is set by
+the register port. One record is twelve register writes (low half, high half and
+commit for each of four words), and a four-phase access takes about eight clk_reg
+cycles (three-stage synchronizers each way, twice), so refilling all 32 channels
+takes about 32 x 12 x 80 ns = 31 us. Epochs must on average be at least that far
+apart; the queues absorb bursts of up to fifteen strobes at 64 cycles.
+
+Groups start and stop
+---------------------
+
+``GROUP_RUN`` at the top holds one requested run bit per group. Each group reads
+its bit as ``cfg_run`` and the hub keeps its own copy; both apply it at the next
+strobe, so a group starts or stops exactly at a strobe.
+
+A stopped group's datapath (input register to output register) is held in a
+synchronous reset and its clock is gated off. When ``cfg_run`` rises the gate
+opens while the datapath stays in reset; at the strobe the reset is released and
+the sample that arrived with the strobe is the group's sample n = 0. When
+``cfg_run`` falls the datapath enters reset at the strobe and the gate closes
+eight cycles later. The configuration registers, the record queue, the staging
+registers and the epoch and slot counters run on the ungated clock and are reset
+by core reset only, so a stopped group can be loaded and starts at the right
+epoch with its record.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous to the clocks.
+Each domain's reset synchronizer asserts at once and releases after three clock
+edges; ``rst_reg_n`` also has a synchronizer in the clk_core domain for the core
+half of the register handshake. A second register after each synchronizer makes
+the assertion synchronous too: logic is reset one cycle after forwarding and
+acknowledgements stop, so no flop captures a half-asserted reset. In
+``test_mode`` the synchronizers are bypassed and the reset pins act directly.
+
+============ ============== ===========================================
+reset        minimum length what it clears
+============ ============== ===========================================
+rst_core_n   40 ns          datapath, counters, complete flags, band sums,
+                            top registers; pipelined to the groups
+rst_reg_n    40 ns          register handshake state in both domains
+============ ============== ===========================================
+
+40 ns is four clk_reg cycles. A core reset must last long enough for the
+register side to see it through a three-stage synchronizer, and a register reset
+long enough to pass the core-side synchronizer and clear the handshake.
+
+A core reset alone stops the band outputs in the cycle in which ``rst_core_n``
+falls (``band_valid`` low), clears the datapath and records, and leaves the
+register handshake alone. An access that was not yet executed waits until the
+core is out of reset and is then executed once; ``reg_ack`` is low while the core
+is in reset. A register reset alone drops ``reg_ack`` in the cycle in which
+``rst_reg_n`` falls, clears the handshake and leaves the core running. No port
+acknowledges a transfer while the logic behind it is in reset.
