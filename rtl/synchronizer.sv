@@ -1,0 +1,22 @@
+// Three-stage synchronizer for levels that cross into the clk domain
+module synchronizer #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] stage3;
+
+  always_ff @(posedge clk) begin
+    stage1 <= data_in;
+    stage2 <= stage1;
+    stage3 <= stage2;
+  end
+
+  assign data_out = stage3;
+
+endmodule
