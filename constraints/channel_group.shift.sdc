@@ -1,0 +1,46 @@
+# channel_group, scan shift mode (times in ps, loads in fF)
+
+set_units -time ps -capacitance fF
+
+# Core clock
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 300 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# Scan shift: every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source [file join [file dirname [info script]] derate.tcl]
+source [file join [file dirname [info script]] transition.tcl]
+
+# Port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# The functional ports keep the budgets of the functional mode.
+
+# West edge
+set_input_delay {*}$outside -max 400 [get_ports {in_valid in_slot[*] in_sample[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid in_slot[*] in_sample[*]}]
+set_input_delay {*}$outside -max 200 [get_ports in_epoch]
+set_input_delay {*}$outside -min 0 [get_ports in_epoch]
+
+# East edge
+set_output_delay {*}$outside -max 800 [get_ports {out_valid out_slot[*] out_band[*] out_sample[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_slot[*] out_band[*] out_sample[*]}]
+
+# South edge: reset and configuration bus
+set_input_delay {*}$outside -max 400 [get_ports {rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
+set_output_delay {*}$outside -max 800 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
+
+# South edge: scan chains, which cross the top from its own pins
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
