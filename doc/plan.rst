@@ -145,9 +145,11 @@ with coefficients scaled by six::
     y  = sat16((h0 * 21845) >>> 15)
 
 The result is four times the interpolated 12-bit sample (21845 / 2^15 is 2/3 of
-the six-fold sum), which leaves a guard bit above the largest interpolated value
-(4 * 2047 * 1.25 < 16384). Word widths that hold every value: c3 16 bits,
-c2 17, c1 17, h2 18, h1 20, h0 22 (signed).
+the six-fold sum), which leaves a guard bit above the largest interpolated value.
+The cubic's overshoot is at most 1.25 for u < 1 and 1.63 off centre (u up to 2),
+so |y| stays below 13,400 and the final saturation never acts. Over every
+window and position, c3 stays within 16,380 in magnitude and c2, c1, h2, h1 and
+h0 within 27,700, so 16-bit words hold every intermediate value.
 
 Allpass sections
 ~~~~~~~~~~~~~~~~
@@ -183,8 +185,10 @@ Live channels and group output
 A channel becomes live when a record is applied to it at a strobe and stays live
 until its group stops. A channel that is not live outputs zero (its taps are
 zero, so its allpass state stays zero). The group's output for sample n of
-channel s carries ``out_slot`` = s, the channel's band from ``CHANNEL_BAND``, and
-``out_sample`` = {I', Q'}.
+channel s carries ``out_slot`` = s, the channel's band and ``out_sample`` =
+{I', Q'}. The band is read from ``CHANNEL_BAND`` at the group's output
+register, so a write changes the band of every sample that leaves the group
+after the write has been acknowledged.
 
 Band sums
 ~~~~~~~~~
@@ -290,8 +294,13 @@ A stopped group's datapath (input register to output register) is held in a
 synchronous reset and its clock is gated off. When ``cfg_run`` rises the gate
 opens while the datapath stays in reset; at the strobe the reset is released and
 the sample that arrived with the strobe is the group's sample n = 0. When
-``cfg_run`` falls the datapath enters reset at the strobe and the gate closes
-eight cycles later. The configuration registers, the record queue, the staging
+``cfg_run`` is low at a strobe, the group takes no sample from that strobe on
+but finishes the samples it has taken: the datapath enters reset when the last
+of them has left the output register, 15 + 4N cycles after the strobe, and the
+gate closes eight cycles later. The hub applies its copy of the run bit at the
+same strobe, delayed by the group's pipeline, so the band sums carry a group's
+outputs exactly up to the instant before the strobe that stops it and from the
+instant of the strobe that starts it. The configuration registers, the record queue, the staging
 registers and the epoch and slot counters run on the ungated clock and are reset
 by core reset only, so a stopped group can be loaded and starts at the right
 epoch with its record.

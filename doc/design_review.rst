@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later by reading the plan alone. Each row below is a fault that was shown
+with a concrete failing case, the fix that the specification now carries, and
+the test or run that covers it. Rows R1 to R13 come from the first review and
+rows S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The allpass state x' and y' is data and is never reset. In a four-state
+       simulation y' = X makes every later output X, and in silicon old state
+       decays for up to 22,700 samples at a = 2047/2048.
+     - high
+     - The state reads as zero while a channel is not live and at its first
+       live sample, so the recursion restarts from a known state.
+     - Testbench runs compare every band output with the model from the first
+       instant after each reset; gate-level runs start from random states.
+   * - R2
+     - A core reset two cycles after the core executed a register write: the
+       write is acknowledged though the reset cleared it, or executed twice.
+     - high
+     - The handshake state in both domains is reset by the register reset
+       alone. An access not yet executed waits for the core to leave reset,
+       and is executed exactly once.
+     - Testbench run that sweeps a core reset over every cycle of a read and
+       of a write and counts executions.
+   * - R3
+     - A record for epoch e+1 committed after strobe e+1 is applied at e+2 and
+       the channel stays one epoch behind. A lost or extra strobe shifts every
+       channel for good.
+     - high
+     - Records carry complete flags and an 8-bit epoch tag, the prefetch drops
+       stale records, and a staged record applies only at its own epoch.
+     - Testbench runs with a late record, a lost strobe and an extra strobe.
+   * - R4
+     - A group gated while idle holds out_valid, out_band and its last sample,
+       so the band sum gains four copies of it in every instant.
+     - high
+     - The hub masks each group with its own pipelined copy of the run bit and
+       frames bands with its own slot counter. Groups start and stop only at a
+       strobe, through a datapath reset with the clock running.
+     - Testbench run that stops and restarts a group in mid-traffic.
+   * - R5
+     - Delay 20.0 followed by a record starting at 60.0: slewing one sample a
+       visit puts 40 samples at the wrong delay.
+     - medium
+     - The tap window is reloaded from two words in the switching visit, off
+       centre by one sample when the new window starts on an odd sample.
+     - Testbench runs stepping the delay up and down at an epoch, at 4.0 and
+       125.0 samples, and after each reset.
+   * - R6
+     - a = 0.5 with the input stepping from -20,000 to +20,000: x - y' = 40,000
+       overflows the 16-bit operand.
+     - medium
+     - Superseded by S1: x - y' and y saturate to 16 bits, and the model uses
+       the same rule.
+     - Testbench run with full-scale steps and a tone near the worst frequency.
+   * - R7
+     - Strobes every 64 cycles need 32 records an epoch, which the register port
+       cannot supply, so every channel underflows after 17 strobes.
+     - medium
+     - 64 cycles is the burst spacing with filled queues. The sustained epoch
+       period follows from the register port (about 31 us).
+     - Sustained workload run with refills, and a burst run at 64 cycles.
+   * - R8
+     - With a synchronous assertion, reg_ack can rise one or two cycles after
+       rst_reg_n falls.
+     - medium
+     - Reset synchronizers assert asynchronously and release synchronously,
+       and reg_ack is gated by the register-domain synchronizer output.
+     - Testbench checks of reg_ack in the cycle of reset assertion; four-state
+       reset check.
+   * - R9
+     - Top pin registers clocked after the partitions' insertion delay (about
+       450 ps) need 612 ps against the 587.5 ps left of the 625 ps output budget.
+     - medium
+     - The west pin registers and east output registers hang on an early
+       branch of the top clock tree.
+     - Sign-off port budgets and flat timing at every corner, once the top's
+       clock tree is built.
+   * - R10
+     - Groups 2 and 7 drive their east pins onto the die edge with no top area
+       to turn towards the hub.
+     - medium
+     - An east strip beside the east column.
+     - Top floorplan check and top routing.
+   * - R11
+     - A repeater in the middle of a horizontal channel has no rails, and cells
+       in 10 um vertical channels lie beyond the 30 um tap distance.
+     - medium
+     - Horizontal channels and strips carry rails, straps and taps. Vertical
+       channels are routing only, under hard blockages, and the strips are at
+       least 16 um wide.
+     - Top placement and the early sign-off tap rule on the top.
+   * - R12
+     - At 0.135 um2 a cell, the 54% core is 133 x 66.5 um, lower than the
+       67.2 um that the two stacked 1R1W macros need.
+     - medium
+     - The synthesized cell area decides the macro arrangement: stacked at the
+       west edge from about 3,600 um2, side by side in the south-west below.
+     - Floorplan run at the first synthesis.
+   * - R13
+     - Adding the end-of-life derate to OCV gives 1.12 where the aged and
+       varied delay is 1.07 x 1.05 = 1.1235.
+     - medium
+     - Late SS cell derate 1.1235, late FF clock-cell derate 1.092, early 0.95,
+       and 10% more on the typical-only macros.
+     - The derate script's own test on a bad corner, and the derates as read
+       back in the timing reports.
+   * - S1
+     - Peak gain of one allpass section is 1 + 2|a|. With a = 0.5 and the input
+       alternating at +-16383, x - y' reaches -49,149 and wraps, and the error
+       recirculates; a second section can overflow y itself.
+     - high
+     - Both x - y' and y saturate to 16 bits in every section, in the
+       specification, the model and the RTL.
+     - Testbench run with the alternating full-scale input at a = 0.5 and
+       full-scale steps.
+   * - S2
+     - Complete bits kept in the record SRAM survive a core reset, so a stale
+       record with a matching tag applies after the reset without underflow.
+     - high
+     - The 64 complete flags of a group are flops cleared by core reset.
+     - Testbench run that leaves records in memory, resets the core and checks
+       that they never apply.
+   * - S3
+     - The asynchronous assertion of the core reset reaches live handshake
+       flops at any phase, so one flop sees the gated request and another the
+       ungated one, and an access is acknowledged but never executed.
+     - high
+     - Each reset is synchronized on both edges into every domain that uses
+       it. Forwarding and acknowledgement stop one cycle before the core logic
+       is reset, and the reset lasts at least 40 ns.
+     - Crossing check of the reset structure in sign-off, and the testbench
+       sweep of core resets over register transfers. An RTL simulation shows
+       no metastability, so the sweep covers the order of events only.
+   * - S4
+     - A stopped group with its clock gated cannot take records, and restarts
+       without the epoch number, so a record numbered 121 never matches.
+     - high
+     - Configuration, record queue, staging registers and the epoch and slot
+       counters run on the ungated clock and are reset by core reset only.
+       Only the datapath is gated and reset at stop and start.
+     - Testbench run that loads a stopped group and starts it at a chosen
+       strobe with its record.
+   * - S5
+     - A channel started with a delay of 100 samples reads unwritten or old
+       delay-buffer words for about 100 samples and puts them in the band sum.
+     - medium
+     - Each channel counts its samples written since the group started
+       (saturating at 255) and replaces older taps with zero.
+     - Testbench run that restarts a group with a large delay after an earlier
+       run filled its buffer.
