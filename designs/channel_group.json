@@ -47,7 +47,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=epochs",
+      "+test=groups",
+      "+test=delays",
+      "+test=saturation",
+      "+test=queues",
+      "+test=registers",
+      "+test=races"
     ],
     "instance": "dut.u_group0"
   },

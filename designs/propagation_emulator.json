@@ -25,30 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "propagation_emulator_tb",
-    "files": ["model/propagation_model.sv", "tb/propagation_emulator_tb.sv"],
+    "files": [
+      "model/propagation_model.sv",
+      "tb/propagation_emulator_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=epochs",
+      "+test=groups",
+      "+test=delays",
+      "+test=saturation",
+      "+test=queues",
+      "+test=registers",
+      "+test=races"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/propagation_model.sv",
-  "macros": ["channel_group", "fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "channel_group",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/propagation_emulator.func.sdc", "constraints/propagation_emulator.shift.sdc"]
+    "sdc": [
+      "constraints/propagation_emulator.func.sdc",
+      "constraints/propagation_emulator.shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_channel_rate_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_channel_rate_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
