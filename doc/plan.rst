@@ -271,11 +271,10 @@ complete flag. If the tag differs from (E + 1) mod 256 the record is dropped
 At the strobe that starts epoch E + 1, a channel with a staged record switches to
 it at the sample that arrived with the strobe and becomes live. A channel
 without one keeps ramping and, if its group runs after the strobe, sets its
-``underflow`` bit. A staged record is used up at every strobe, so a stopped
-group drops its staged records. Its next record is then
-that of the following epoch, so a late record costs exactly one epoch, and a lost
-or extra strobe is recovered at the first strobe whose number matches a staged
-record.
+``underflow`` bit. Its next record is then that of the following epoch, so a
+late record costs exactly one epoch, and a lost or extra strobe is recovered at
+the first strobe whose number matches a staged record. A staged record is used
+up at every strobe, so a stopped group drops the records staged for it.
 
 Strobes may come 64 clk_core cycles apart while the queues hold records: the
 prefetch needs 16 memory cycles for a group. The sustained epoch period is set by
