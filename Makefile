@@ -176,4 +176,6 @@ check-units:
 	$(if $(wildcard tests/units/run.sh),tests/units/run.sh)
 
 ci: check-constraints check-scripts check-units all
+include flow/channel_group/views.mk
+include flow/channel_group/backend.mk
 include flow/propagation_emulator/top.mk

@@ -31,6 +31,7 @@ read_lef $::env(PARTITION_LEF)
 source flow/propagation_emulator/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
+source flow/propagation_emulator/scan_swap.tcl
 source flow/propagation_emulator/timing.tcl
 set out_dir [file dirname $::env(STAGE_OUT)]
 
@@ -163,17 +164,64 @@ foreach channel $vertical_channels {
 # Hub
 # The band combiner is held to the hub and the east strip beside it. Left
 # free, global placement put some of its cells over groups 1, 2 and 4.
+# Synthesis keeps the module's name on its registers alone. Its gates are
+# found by their loads instead: a gate whose every load is in the hub or is a
+# band output joins the hub, until no more gates do. Left out, the adder
+# trees fell into the channel south of the hub, and gates of the output
+# gating into the channel north of it, 60 um from their pins.
 lassign [slot_box {*}$hub_slot] hub_x1 hub_y1 hub_x2 hub_y2
 set hub_region [odb::dbRegion_create $block hub]
 $hub_region setRegionType INCLUSIVE
 odb::dbBox_create $hub_region $hub_x1 $hub_y1 $die_width $hub_y2
-set hub_cells 0
+set hub_members [dict create]
 foreach inst [$block getInsts] {
     if {[string match u_band_combiner* [$inst getName]]} {
-        $hub_region addInst $inst
-        incr hub_cells
+        dict set hub_members $inst 1
     }
 }
+
+proc feeds_hub {inst} {
+    global hub_members
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            if {![string match band_* [$bterm getName]]} {
+                return 0
+            }
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $hub_members [$load getInst]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $hub_members $inst] || [$master isBlock] || [$master isSequential]} {
+            continue
+        }
+        if {[feeds_hub $inst]} {
+            dict set hub_members $inst 1
+            set grown 1
+        }
+    }
+}
+foreach inst [dict keys $hub_members] {
+    $hub_region addInst $inst
+}
+set hub_cells [dict size $hub_members]
 
 # Taps and end caps
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -1,8 +1,13 @@
-# Global placement of the top's cells around the fixed partitions
+# Global placement of the top's cells around the fixed partitions, with the
+# scan chains stitched on the way
 
 read_db $::env(STAGE_IN).odb
 source flow/propagation_emulator/libraries.tcl
 source flow/propagation_emulator/timing.tcl
+
+# A first placement by wire length gives the flops their places for the chains.
+global_placement -density 0.60
+source flow/propagation_emulator/scan_stitch.tcl
 
 # The top's cells fill under a tenth of the rows, so the density only sets
 # how tightly each cluster packs. Placement stops at half the usual overflow,

@@ -30,13 +30,14 @@ $(TOP_DIR)/%.odb: export PARTITION_LEF := $(PARTITION_LEF)
 $(TOP_DIR)/%.odb: export PARTITION_LIB := $(PARTITION_LIB)
 
 $(TOP_FLOORPLAN_DIR)/1_floorplan.sha: $(TOP_SYNTH_DIR)/synth.v $(PARTITION_LEF) $(TOP_TIMING) \
-	$(addprefix $(TOP_FLOW)/,floorplan.tcl pdn.tcl bumps.tcl pins.tcl)
+	$(addprefix $(TOP_FLOW)/,floorplan.tcl scan_swap.tcl pdn.tcl bumps.tcl pins.tcl)
 $(TOP_FLOORPLAN_DIR)/1_floorplan.odb: $(TOP_FLOORPLAN_DIR)/1_floorplan.sha
 	$(layout_stage)
 	@cat $(TOP_REPORTS)/floorplan.rpt
 $(TOP_FLOORPLAN_DIR)/1_floorplan.odb: SCRIPT := $(TOP_FLOW)/floorplan.tcl
 
-$(TOP_PLACE_DIR)/2_global.sha: $(TOP_FLOORPLAN_DIR)/1_floorplan.odb $(TOP_FLOW)/global.tcl $(TOP_TIMING)
+$(TOP_PLACE_DIR)/2_global.sha: $(TOP_FLOORPLAN_DIR)/1_floorplan.odb $(TOP_FLOW)/global.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	$(TOP_TIMING)
 $(TOP_PLACE_DIR)/2_global.odb: $(TOP_PLACE_DIR)/2_global.sha
 	$(layout_stage)
 $(TOP_PLACE_DIR)/2_global.odb: SCRIPT := $(TOP_FLOW)/global.tcl

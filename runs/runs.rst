@@ -1,0 +1,141 @@
+Runs
+====
+
+Timing is at the slow corner with the derates and uncertainty of the
+constraints, on estimated wires and ideal clocks until a level has a clock
+tree. Cells and cell area count a level's own standard cells, without taps,
+macros or partitions. Overflow is that of the last global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC count
+     - cell area um2
+     - cells
+   * - :doc:`channel_group_views`, source database
+     - channel_group
+     - placed, views written
+     - 79.9
+     - 0
+     - 10.8
+     - 0.099
+     - not routed
+     - 3,953
+     - 26,343
+   * - :doc:`propagation_emulator_placement`, before
+     - propagation_emulator
+     - placed
+     - -37.8
+     - -117.8
+     - -4.9
+     - 0.049
+     - not routed
+     - 1,885
+     - 14,663
+   * - :doc:`propagation_emulator_placement`, hub grown
+     - propagation_emulator
+     - placed
+     - -93.6
+     - -127.1
+     - -3.9
+     - 0.050
+     - not routed
+     - 1,855
+     - 14,592
+   * - :doc:`propagation_emulator_placement`, timing repair
+     - propagation_emulator
+     - placed, 106 slew misses
+     - 158.3
+     - 0
+     - -3.9
+     - 0.050
+     - not routed
+     - 1,804
+     - 13,737
+   * - :doc:`propagation_emulator_placement`, final flow
+     - propagation_emulator
+     - placed
+     - 158.3
+     - 0
+     - -3.9
+     - 0.050
+     - not routed
+     - 1,816
+     - 13,872
+   * - :doc:`propagation_emulator_placement`, without hub growth
+     - propagation_emulator
+     - placed
+     - 126.5
+     - 0
+     - -4.7
+     - 0.049
+     - not routed
+     - 1,830
+     - 14,202
+   * - :doc:`channel_group_macro_clocks`, a buffer for each macro pin
+     - channel_group
+     - global route, 6 clock slew misses
+     - 34.6
+     - 0
+     - 6.6 (FF)
+     - 0 (global route)
+     - not routed
+     - 4,205
+     - 29,141
+   * - :doc:`channel_group_pin_access`, before
+     - channel_group
+     - detailed route
+     - 34.6
+     - 0
+     - 6.6 (FF)
+     - 0 (global route)
+     - 262
+     - 4,205
+     - 29,141
+   * - :doc:`channel_group_trunk_layers`, before
+     - channel_group
+     - final, 26 um of trunk off M5/M6
+     - 49.9
+     - 0
+     - 5.8 (FF)
+     - 0 (global route)
+     - 0
+     - 4,204
+     - 29,165
+   * - :doc:`channel_group_final`, clock tree
+     - channel_group
+     - clock tree, repaired
+     - 46.9
+     - 0
+     - 5.2 (FF)
+     - not routed
+     - not routed
+     - 4,171
+     - 28,795
+   * - :doc:`channel_group_final`, global route
+     - channel_group
+     - global route, repaired
+     - 42.0
+     - 0
+     - 6.5 (FF)
+     - 0 (global route)
+     - not routed
+     - 4,204
+     - 29,161
+   * - :doc:`channel_group_final`, final
+     - channel_group
+     - final, extracted; sign-off timing passed
+     - 49.8 (sign-off 57.4)
+     - 0
+     - 5.6 (FF; sign-off 6.0)
+     - 0 (global route)
+     - 0
+     - 4,204
+     - 29,161
