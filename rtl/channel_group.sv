@@ -50,7 +50,9 @@ module channel_group #(
   logic [7:0]  channel_band;
   logic [4*RECORD_BITS-1:0] staged_record;
 
-  group_config u_config (
+  group_config #(
+    .SECTIONS (ALLPASS_SECTIONS)
+  ) u_config (
     .clk            (clk_core),
     .rst_n          (rst_n),
     .scan_en        (scan_en),

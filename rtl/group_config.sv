@@ -2,10 +2,12 @@
 // Register accesses are answered in the cycle after the request. A write to
 // RECORD_CTRL becomes a request to the record memory and is answered after
 // the memory has executed it. The run bit is applied at the strobe: the
-// datapath clock gate opens as soon as cfg_run is set and closes eight cycles
-// after the strobe that stops the group, and the datapath is held in a
-// synchronous reset while the group does not run.
-module group_config (
+// datapath clock gate opens as soon as cfg_run is set, a stopping group drains
+// the samples it has taken before its datapath enters reset, and the gate
+// closes eight cycles after that.
+module group_config #(
+  parameter int SECTIONS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -44,24 +46,39 @@ module group_config (
   localparam logic [5:0] COMPLETE_HI = 6'h07;
 
   // run state
+  // The input register stops taking samples at the strobe that stops the
+  // group. Its last sample reaches the output register DRAIN_CYCLES later, so
+  // clear rises in the cycle after that and the gate stays open for GATE_HOLD
+  // more edges to let the reset land.
+  localparam int DRAIN_CYCLES = 14 + 4 * SECTIONS;
+  localparam int GATE_HOLD = 8;
+  localparam int STOP_CYCLES = DRAIN_CYCLES + GATE_HOLD;
+
   logic       running;
-  logic [3:0] hold_count;
+  logic       stopping;
+  logic [5:0] stop_count;
   logic       gate_enable;
 
   assign run_m1 = rst_n && (in_epoch ? cfg_run : running);
-  assign clear = !running;
-  assign gate_enable = cfg_run || running || (hold_count != 4'd0);
+  assign stopping = in_epoch && running && !cfg_run;
+  assign gate_enable = cfg_run || running || (stop_count != 6'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
-      hold_count <= 4'd8;
+      clear <= 1'b1;
+      stop_count <= 6'(GATE_HOLD);
     end else begin
       running <= run_m1;
-      if (in_epoch && running && !cfg_run) begin
-        hold_count <= 4'd8;
-      end else if (hold_count != 4'd0) begin
-        hold_count <= hold_count - 4'd1;
+      if (stopping) begin
+        stop_count <= 6'(STOP_CYCLES);
+      end else if (stop_count != 6'd0) begin
+        stop_count <= stop_count - 6'd1;
+      end
+      if (run_m1) begin
+        clear <= 1'b0;
+      end else if (stop_count == 6'(GATE_HOLD + 1)) begin
+        clear <= 1'b1;
       end
     end
   end

@@ -76,7 +76,10 @@ module record_queue #(
 
   // memory arbitration
   // A burst starts in a free cycle unless a register access has already
-  // waited for one, so that access goes first.
+  // waited for one, so that access goes first. A register access is granted
+  // only out of reset. The top runs an access again when the group's reset
+  // lands before its acknowledge, so a grant at a reset edge would execute it
+  // twice.
   logic       burst_active;
   logic [1:0] burst_channel;
   logic [3:0] burst_slot;
@@ -85,7 +88,7 @@ module record_queue #(
   logic       burst_start;
 
   assign burst_start = !burst_active && candidate_any && !(mem_request && request_waited);
-  assign mem_grant = !burst_active && mem_request && !burst_start;
+  assign mem_grant = rst_n && !burst_active && mem_request && !burst_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
