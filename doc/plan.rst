@@ -336,3 +336,112 @@ core is out of reset and is then executed once; ``reg_ack`` is low while the cor
 is in reset. A register reset alone drops ``reg_ack`` in the cycle in which
 ``rst_reg_n`` falls, clears the handshake and leaves the core running. No port
 acknowledges a transfer while the logic behind it is in reset.
+
+Size
+----
+
+Synthesis of one partition at 1.25 ns gives about 22,800 cells (4,361
+registers, 3,365 um2 of standard cells) and the three macros (1,264 um2).
+Scan, taps, the clock tree and repair bring the routed partition to about
+29,000 cells, of which 1,479 are taps. The top synthesizes to about 6,100 cells
+and places at about 13,900, half of them buffers on the long nets across the
+die. With ``ALLPASS_SECTIONS`` = 2 the eight partitions and the top hold about
+27,700 x 8 + 13,900 = 235,000 placed cells without taps, near the planned
+220,000. Three sections would add about 1,900 cells a partition and take the
+partitions further from their planned 26,000, so two are kept.
+
+Timing budget
+-------------
+
+A clk_core stage has 1250 ps, less 37.5 ps of setup uncertainty. At SS every
+cell delay is multiplied by 1.1235 (a 7% end-of-life slowdown on top of 5%
+late OCV, 1.07 x 1.05) and nets by 1.05, so a path may hold about
+1212.5 / 1.1235 = 1079 ps of nominal delay, or about 900 ps of logic once the
+flop's clock to output and setup are taken out. For hold at FF the capture
+clock cells are derated late by 1.092 (1.04 x 1.05) and every early delay by
+0.95. The macros have typical views only and take another 10% each way. The
+derates are applied by one script, by corner, for every SDC.
+
+Multiplies take two stages, and macro read data is registered at once. The
+Farrow interpolator is the exception: its three Horner steps each fit one
+stage (a 16 x 17 multiply and an add) with 150 ps left before derates.
+
+The partition's ports are budgeted from the top's registers next to it: a
+65 ps clock to output, 50 ps of buffer and wire and 30 ps between the two trees
+give 145 ps, so ``in_epoch``, which selects the ramp and slot state in its own
+cycle, gets 200 ps and the inputs that feed registers at once get 400 ps. The
+outputs leave from registers and leave the top 800 ps to reach the hub or the
+register port.
+
+Floorplan
+---------
+
+The partition's core is set from the synthesized area at 54% utilization with
+an aspect of 2:1: (3,365 + 1,264) um2 / 0.54 = 8,572 um2, so the core is
+130.68 x 65.61 um and the die 132.84 x 67.77 um. The two 1R1W macros stacked at
+the west edge would need 67.2 um of height, which this core does not have, so
+they stand side by side in the south-west (mirrored so that their pin edges
+face each other across a 16.2 um column of delay-buffer logic). The record
+macro sits on the south edge next to the configuration pins. Samples enter on
+the west edge and leave on the east edge; clock, reset, configuration and scan
+pins are on the south edge. The partition routes on M1 to M6, with M1 and M2
+rails, M5 and M6 straps (M5 straps over the macros' M4 pins) and its supply
+pins on M6.
+
+The top is a 3 by 3 grid of partition-sized slots with the hub in the east slot
+of the middle row, so data flows from west to east only:
+
+====== ======== ======== ========
+row    west     middle   east
+====== ======== ======== ========
+north  group 5  group 6  group 7
+middle group 3  group 4  hub
+south  group 0  group 1  group 2
+====== ======== ======== ========
+
+Channels between facing partitions are 10 um wide (limit 12). West, east and
+south strips of 20 um hold the lane and epoch registers, the turn of groups 2
+and 7 towards the hub, and the register port and reset synchronizers. The top's
+cells stand only in the strips, the hub and the two horizontal channels, which
+have rows, rails, straps and taps. The vertical channels are routing only,
+under hard placement blockages, because their 10 um rows would get no taps.
+With the partition's die of 132.84 x 67.77 um the top's die is
+458.73 x 244.08 um (aspect 1.88). Above M6 the top crosses a partition only on
+M7, which is vertical, so east-west top wiring runs in the horizontal channels
+and strips. M8 and M9 carry a power mesh (1.6 um straps at 8 um) over the whole
+die, fed from a checkerboard array of bumps of both rails at a 40 um pitch
+(66 bumps), and M7 stacks reach down to the partitions' M6 supply pins.
+
+Clocks
+------
+
+In the partition the clock tree's trunk nets route on M5 and M6 and the leaf
+buffers drive M2 to M4. The three macros' clock pins hang on the register tree
+through one buffer each, so they are clocked with the flops. The routed tree
+has an insertion delay of 227 to 235 ps and 7.6 ps of skew.
+
+At the top the clock enters at the south edge, rises on an M7 trunk and
+branches on M6 along the horizontal channels to each group's clock pin at the
+middle of its south edge. The registers that exchange data with partitions
+(the spine's mid stage and the hub's input registers) are clocked late by the
+partitions' insertion delay. The west pin registers and east output registers
+hang on an early branch, because their port budgets leave no room for that
+latency.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared between the levels, since their
+drops add: 0.9% inside a partition and 2.0% at the top. For the drop analysis
+each 1R1W macro counts 1.5 mW and the 256x64 macro 0.8 mW.
+
+Test
+----
+
+Every flop is a scan flop except those of the reset synchronizers. A partition
+has two chains of about 2,180 flops stitched by location, brought out through
+the top as chains 2g and 2g+1 of group g. The top has chain 16 for its
+clk_core flops and chain 17 for its clk_reg flops, so no chain crosses a clock
+domain, and no chain ends on a synchronizer's first stage. Clock gates take
+``scan_en`` as their test enable, and ``test_mode`` bypasses the reset
+synchronizers. In ``shift`` both clocks run at 10 ns.
