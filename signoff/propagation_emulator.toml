@@ -79,3 +79,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "rst_*"
 input_ns = [0.0, 0.0]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers, so the two low address bits select nothing"
