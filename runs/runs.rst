@@ -139,3 +139,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,204
      - 29,161
+   * - :doc:`channel_group_signoff_1`
+     - channel_group
+     - routed, whole sign-off
+     - 57.4
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 4,204
+     - 29,161
