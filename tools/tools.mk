@@ -88,3 +88,8 @@ comma := ,
 define drop_scan_outputs
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/output \[(\d+):0\] scan_out;/wire [$$1:0] scan_out;/' $(NETLIST) > $@
 endef
+
+# Four-state simulation for the project's own checks. The calling script
+# fills in {top} and {files}, a file list.
+POPPY := $(PIN) poppy
+SIMULATE := $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps --seed 1 --top {top} -f {files}
