@@ -179,3 +179,4 @@ ci: check-constraints check-scripts check-units all
 include flow/channel_group/views.mk
 include flow/channel_group/backend.mk
 include flow/propagation_emulator/top.mk
+include signoff.mk

@@ -47,10 +47,21 @@ set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # South edge: scan chains
 # The tester takes 2 ns each way, which leaves 2 ns for the wires across the
 # top to the partitions' own budgets.
-set_input_delay {*}$core -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chain 17 runs through the clk_reg flops, so its ports are timed on clk_reg.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 17} {incr chain} {
+    lappend core_scan_in scan_in\[$chain\]
+    lappend core_scan_out scan_out\[$chain\]
+}
+set_input_delay {*}$core -max 2000 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 2000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register -max 2000 [get_ports {scan_in[17]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$register -max 2000 [get_ports {scan_out[17]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[17]}]
 
 # South edge: resets
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]

@@ -1,0 +1,125 @@
+# Sign-off of both levels and the project's own checks
+# Included by the root Makefile after the stage fragments.
+
+CHECKS_DIR ?= $(BUILD)/checks
+ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+TIMER ?= $(PIN) sta -no_init -exit -threads $(THREADS)
+CELL_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,--liberty '$(LIB_DIR)/asap7sc7p5t_$(group)_*VT_TT_nldm_*.lib*')
+MACRO_MODELS := $(foreach macro,fakeram_256x64 fakeregfile_128x64,--model sim/$(macro).sv)
+
+GROUP_FINAL := $(GROUP_DIR)/final/final
+TOP_FINAL := $(TOP_DIR)/final/final
+
+# The top's stage for the checks: final once it is routed, or place, the
+# placed top with wires estimated from the placement
+TOP_CHECK_STAGE ?= final
+ifeq ($(TOP_CHECK_STAGE),final)
+TOP_CHECK := $(TOP_FINAL)
+TOP_CHECK_SPEF := $(TOP_FINAL).spef
+TOP_CHECK_TREE := built
+else
+TOP_CHECK := $(TOP_PLACE_DIR)/3_detail
+TOP_CHECK_SPEF := $(CHECKS_DIR)/flat/$(TOP_LEVEL)_estimate.spef
+TOP_CHECK_TREE := none
+endif
+
+OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split \
+	check-floorplan check-top-floorplan check-clock-layers check-clock-slew
+OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split
+
+# The own checks take the databases as they are: none is rebuilt for them.
+EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)/final.odb $(TOP_FINAL).odb
+
+.PHONY: signoff own-checks test-own-checks $(filter-out check-%,$(OWN_CHECKS))
+.NOTPARALLEL: signoff own-checks
+
+# Whole sign-off
+# One sign-off run at a time, since each takes up to 36 GB.
+signoff:
+	$(MAKE) -f $(ROOT_MAKEFILE) synth-group place-group final-group views-group synth-top place-top final-top
+	@status=0; \
+	$(SIGNOFF) run signoff/$(GROUP).toml || status=1; \
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml || status=1; \
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING)) $$check \
+			|| failed="$$failed $$check"; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# Scan shift through every chain of each level's netlist
+
+scan-shift:
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	$(PIN) python3 scripts/scan_shift.py --top $(GROUP) --netlist $(GROUP_FINAL).v $(CELL_LIBERTY) $(MACRO_MODELS) \
+		--work $(CHECKS_DIR)/scan_shift/$(GROUP) | tee $(CHECKS_DIR)/scan_shift/$(GROUP).log
+	$(PIN) python3 scripts/scan_shift.py --top $(TOP_LEVEL) --netlist $(TOP_CHECK).v --netlist $(GROUP_FINAL).v \
+		$(CELL_LIBERTY) $(MACRO_MODELS) --work $(CHECKS_DIR)/scan_shift/$(TOP_LEVEL) | tee $(CHECKS_DIR)/scan_shift/$(TOP_LEVEL).log
+
+# Four-state reset of the top-level RTL
+
+reset-xcheck:
+	@mkdir -p $(CHECKS_DIR)/reset_xcheck
+	python3 scripts/reset_xcheck.py --design designs/$(TOP_LEVEL).json --model sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
+		--work $(CHECKS_DIR)/reset_xcheck | tee $(CHECKS_DIR)/reset_xcheck/reset_xcheck.log
+scan-shift reset-xcheck: SHELL := /bin/bash -o pipefail
+scan-shift reset-xcheck: export SIMULATE := $(SIMULATE)
+
+# Flat timing across the hierarchy, each mode at each corner in a session
+# of its own
+
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF TT
+
+# A placed top gets its wires estimated first, as its SPEF.
+ifeq ($(TOP_CHECK_TREE),none)
+define estimate_top_wires
+	env PLATFORM_DIR=$(PLATFORM_DIR) PLACED=$(TOP_CHECK).odb LIBRARIES=$(TOP_FLOW)/libraries.tcl \
+		PARTITION_LIB=$(PARTITION_LIB) TOP_SPEF=$(TOP_CHECK_SPEF) \
+		$(LAYPNR) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/estimate.log 2>&1 \
+		|| { tail -20 $(CHECKS_DIR)/flat/estimate.log; exit 1; }
+endef
+endif
+
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat
+	$(estimate_top_wires)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode TOP=$(TOP_LEVEL) PARTITION=$(GROUP) \
+			TOP_NETLIST=$(TOP_CHECK).v TOP_SPEF=$(TOP_CHECK_SPEF) TOP_TREE=$(TOP_CHECK_TREE) \
+			PARTITION_NETLIST=$(GROUP_FINAL).v PARTITION_SPEF=$(GROUP_FINAL).spef \
+			SDC=constraints/$(TOP_LEVEL).$$mode.sdc REPORT=$(CHECKS_DIR)/flat/$${mode}_$$corner.rpt \
+			$(TIMER) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+		grep "^flat_timing:" $(CHECKS_DIR)/flat/$${mode}_$$corner.log \
+			|| { echo "flat_timing: $$mode $$corner did not finish"; tail -5 $(CHECKS_DIR)/flat/$${mode}_$$corner.log; }; \
+	done; done; exit $$status
+
+# SLVT share of each level and of the whole design
+
+slvt-share:
+	python3 scripts/slvt_share.py --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+		--def $(TOP_CHECK).def --def $(GROUP_FINAL).def
+
+# Static drop of the levels against their shares
+
+ir-split:
+	python3 scripts/ir_split.py --partition $(BUILD)/signoff/$(GROUP)/report.json \
+		--top $(BUILD)/signoff/$(TOP_LEVEL)/report.json
+
+# Each own check passes a good input and fails a faulty one
+
+test-own-checks:
+	@failed=""; \
+	for test in $(OWN_TESTS); do \
+		echo "== $$test"; \
+		env PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE='$(SIMULATE)' TIMER='$(TIMER)' \
+			$(PIN) bash tests/scripts/test_$$test.sh || failed="$$failed $$test"; \
+	done; \
+	echo "own check tests failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
