@@ -175,7 +175,7 @@ check-scripts: check-constraints $(PLACE_DIR)/5_detail.odb
 check-units:
 	$(if $(wildcard tests/units/run.sh),tests/units/run.sh)
 
-ci: check-constraints check-scripts check-units all
+ci: check-constraints check-scripts check-units test-own-checks all
 include flow/channel_group/views.mk
 include flow/channel_group/backend.mk
 include flow/propagation_emulator/top.mk
