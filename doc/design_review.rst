@@ -23,8 +23,9 @@ rows S1 to S5 from the second.
      - high
      - The state reads as zero while a channel is not live and at its first
        live sample, so the recursion restarts from a known state.
-     - Testbench runs compare every band output with the model from the first
-       instant after each reset; gate-level runs start from random states.
+     - Testbench run ``resets`` compares every band output with the model from
+       the first instant after each reset; the sign-off gate-level runs start
+       from random states and from all ones.
    * - R2
      - A core reset two cycles after the core executed a register write: the
        write is acknowledged though the reset cleared it, or executed twice.
@@ -32,8 +33,8 @@ rows S1 to S5 from the second.
      - The handshake state in both domains is reset by the register reset
        alone. An access not yet executed waits for the core to leave reset,
        and is executed exactly once.
-     - Testbench run that sweeps a core reset over every cycle of a read and
-       of a write and counts executions.
+     - Testbench run ``reset_sweep`` sweeps a core reset over every cycle of a
+       read and of a commit and checks that each executes once.
    * - R3
      - A record for epoch e+1 committed after strobe e+1 is applied at e+2 and
        the channel stays one epoch behind. A lost or extra strobe shifts every
@@ -41,7 +42,8 @@ rows S1 to S5 from the second.
      - high
      - Records carry complete flags and an 8-bit epoch tag, the prefetch drops
        stale records, and a staged record applies only at its own epoch.
-     - Testbench runs with a late record, a lost strobe and an extra strobe.
+     - Testbench run ``epochs``: a late record, a stale tag, a lost strobe and
+       an extra strobe.
    * - R4
      - A group gated while idle holds out_valid, out_band and its last sample,
        so the band sum gains four copies of it in every instant.
@@ -49,37 +51,38 @@ rows S1 to S5 from the second.
      - The hub masks each group with its own pipelined copy of the run bit and
        frames bands with its own slot counter. Groups start and stop only at a
        strobe, through a datapath reset with the clock running.
-     - Testbench run that stops and restarts a group in mid-traffic.
+     - Testbench run ``groups`` stops and restarts groups in mid-traffic.
    * - R5
      - Delay 20.0 followed by a record starting at 60.0: slewing one sample a
        visit puts 40 samples at the wrong delay.
      - medium
      - The tap window is reloaded from two words in the switching visit, off
        centre by one sample when the new window starts on an odd sample.
-     - Testbench runs stepping the delay up and down at an epoch, at 4.0 and
-       125.0 samples, and after each reset.
+     - Testbench run ``delays`` (steps, clamps at 4.0 and 125.0, ramps across
+       both limits) and ``resets`` (both limits after each reset).
    * - R6
      - a = 0.5 with the input stepping from -20,000 to +20,000: x - y' = 40,000
        overflows the 16-bit operand.
      - medium
      - Superseded by S1: x - y' and y saturate to 16 bits, and the model uses
        the same rule.
-     - Testbench run with full-scale steps and a tone near the worst frequency.
+     - Testbench run ``saturation``: full-scale steps and tones at a = 0.5.
    * - R7
      - Strobes every 64 cycles need 32 records an epoch, which the register port
        cannot supply, so every channel underflows after 17 strobes.
      - medium
      - 64 cycles is the burst spacing with filled queues. The sustained epoch
        period follows from the register port (about 31 us).
-     - Sustained workload run with refills, and a burst run at 64 cycles.
+     - Testbench runs ``workload`` (refills at the port's rate) and ``queues``
+       (fifteen records queued a channel, sixteen strobes 64 cycles apart).
    * - R8
      - With a synchronous assertion, reg_ack can rise one or two cycles after
        rst_reg_n falls.
      - medium
      - Reset synchronizers assert asynchronously and release synchronously,
        and reg_ack is gated by the register-domain synchronizer output.
-     - Testbench checks of reg_ack in the cycle of reset assertion; four-state
-       reset check.
+     - Testbench run ``resets`` checks reg_ack and band_valid 1 ps after each
+       reset falls; the four-state reset check of the project's own scripts.
    * - R9
      - Top pin registers clocked after the partitions' insertion delay (about
        450 ps) need 612 ps against the 587.5 ps left of the 625 ps output budget.
@@ -93,7 +96,7 @@ rows S1 to S5 from the second.
        to turn towards the hub.
      - medium
      - An east strip beside the east column.
-     - Top floorplan check and top routing.
+     - Top floorplan check (strips and pin sides) and top routing.
    * - R11
      - A repeater in the middle of a horizontal channel has no rails, and cells
        in 10 um vertical channels lie beyond the 30 um tap distance.
@@ -101,22 +104,24 @@ rows S1 to S5 from the second.
      - Horizontal channels and strips carry rails, straps and taps. Vertical
        channels are routing only, under hard blockages, and the strips are at
        least 16 um wide.
-     - Top placement and the early sign-off tap rule on the top.
+     - Top floorplan check (no cell or row in a vertical channel), top
+       placement and the sign-off tap rule.
    * - R12
      - At 0.135 um2 a cell, the 54% core is 133 x 66.5 um, lower than the
        67.2 um that the two stacked 1R1W macros need.
      - medium
      - The synthesized cell area decides the macro arrangement: stacked at the
        west edge from about 3,600 um2, side by side in the south-west below.
-     - Floorplan run at the first synthesis.
+     - Partition floorplan at the first synthesis: 3,365 um2 of cells, so the
+       macros stand side by side (runs).
    * - R13
      - Adding the end-of-life derate to OCV gives 1.12 where the aged and
        varied delay is 1.07 x 1.05 = 1.1235.
      - medium
      - Late SS cell derate 1.1235, late FF clock-cell derate 1.092, early 0.95,
        and 10% more on the typical-only macros.
-     - The derate script's own test on a bad corner, and the derates as read
-       back in the timing reports.
+     - The derate script's own test (``make check-constraints``), which reads
+       the derates back and fails on a bad corner, and the sign-off sdc check.
    * - S1
      - Peak gain of one allpass section is 1 + 2|a|. With a = 0.5 and the input
        alternating at +-16383, x - y' reaches -49,149 and wraps, and the error
@@ -124,15 +129,16 @@ rows S1 to S5 from the second.
      - high
      - Both x - y' and y saturate to 16 bits in every section, in the
        specification, the model and the RTL.
-     - Testbench run with the alternating full-scale input at a = 0.5 and
-       full-scale steps.
+     - Testbench run ``saturation`` (a = 0.5 with a tone at a third of the
+       sample rate and full-scale steps); the allpass unit bench with the
+       alternating input at 16383.
    * - S2
      - Complete bits kept in the record SRAM survive a core reset, so a stale
        record with a matching tag applies after the reset without underflow.
      - high
      - The 64 complete flags of a group are flops cleared by core reset.
-     - Testbench run that leaves records in memory, resets the core and checks
-       that they never apply.
+     - Testbench run ``resets``: records queued before a core reset never apply
+       after it.
    * - S3
      - The asynchronous assertion of the core reset reaches live handshake
        flops at any phase, so one flop sees the gated request and another the
@@ -151,7 +157,7 @@ rows S1 to S5 from the second.
      - Configuration, record queue, staging registers and the epoch and slot
        counters run on the ungated clock and are reset by core reset only.
        Only the datapath is gated and reset at stop and start.
-     - Testbench run that loads a stopped group and starts it at a chosen
+     - Testbench run ``groups`` loads a stopped group and starts it at a chosen
        strobe with its record.
    * - S5
      - A channel started with a delay of 100 samples reads unwritten or old
@@ -159,5 +165,5 @@ rows S1 to S5 from the second.
      - medium
      - Each channel counts its samples written since the group started
        (saturating at 255) and replaces older taps with zero.
-     - Testbench run that restarts a group with a large delay after an earlier
-       run filled its buffer.
+     - Testbench run ``groups`` restarts a group at a delay of 125 samples
+       after an earlier run filled its buffer.
