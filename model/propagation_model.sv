@@ -558,18 +558,9 @@ package propagation_model;
       if (target == 8) begin
         case (offset)
           12'h000: value = {24'h50454D, 4'(sections), 4'h1};
-          12'h004: begin
-            value = {24'h0, group_run};
-            mask = 32'h0000_00FF;
-          end
-          12'h008: begin
-            value = {24'h0, epoch};
-            mask = 32'h0000_00FF;
-          end
-          12'h00C: begin
-            value = {16'h0, running_bits, 7'h0, strobe_misaligned};
-            mask = 32'h0000_FF01;
-          end
+          12'h004: value = {24'h0, group_run};
+          12'h008: value = {24'h0, epoch};
+          12'h00C: value = {16'h0, running_bits, 7'h0, strobe_misaligned};
           default: ;
         endcase
       end else if (target < 8) begin
@@ -579,18 +570,12 @@ package propagation_model;
           12'h000: value = record_lo[g];
           12'h004: value = record_hi[g];
           12'h008: mask = '0;
-          12'h00C: begin
-            value = {24'h0, channel_band[g]};
-            mask = 32'h0000_00FF;
-          end
+          12'h00C: value = {24'h0, channel_band[g]};
           12'h010: begin
             value = {19'h0, running[g], live_bits, 3'h0, input_error[g], underflow[g]};
-            mask = {19'h0, 1'b1, 4'hF, 3'h0, 1'b1, underflow_known[g]};
+            mask = {28'hFFF_FFFF, underflow_known[g]};
           end
-          12'h014: begin
-            value = {24'h0, epoch};
-            mask = 32'h0000_00FF;
-          end
+          12'h014: value = {24'h0, epoch};
           12'h018, 12'h01C: begin
             for (int half = 0; half < 2; half++)
               for (int r = 0; r < RECORD_SLOTS; r++)

@@ -804,7 +804,13 @@ module propagation_emulator_tb;
     probe_instant = instant_count + 40;
     probe_pending = 1;
 
-    for (int c = 0; c < CHANNELS; c++) batch.push_back(make_record(c, 2, random_parameters()));
+    // every group has one channel below the delay range and one above it
+    for (int c = 0; c < CHANNELS; c++) begin
+      p = random_parameters();
+      if (c % SLOTS == 1) p.delay[47:41] = 7'(random_below(4));
+      if (c % SLOTS == 2) p.delay[47:41] = 7'(125 + random_below(3));
+      batch.push_back(make_record(c, 2, p));
+    end
     load_batch();
     if (probe_output_cycle < 0) fail("impulse never reached band L1");
     measured_latency = int'(probe_output_cycle - probe_input_cycle) - 4 * probe_delay;
@@ -1011,8 +1017,10 @@ module propagation_emulator_tb;
     logic [7:0] location;
     bit acknowledged_early;
     bit requested_late;
+    bit completed;
     real offset;
     real length;
+    int next;
     start_run();
     set_sources(SOURCE_RANDOM);
 
@@ -1033,14 +1041,17 @@ module propagation_emulator_tb;
         fail($sformatf("read requested in core reset at %0.2f ns gave 0x%08h", offset, rdata));
     end
 
-    // commits of RECORD_HI:RECORD_LO; a second execution after the reset would store zero
+    // commits of RECORD_HI:RECORD_LO; a second execution after the reset would store
+    // zero, and a lost one leaves the marker committed before it
     location = 8'hE4;
     for (int point = 0; point < SWEEP_POINTS; point++) begin
       offset = sweep_offset(point) + 0.29;
       length = (point % 7 == 5) ? 120.0 : 40.0;
       pattern = 32'h5A00_0000 | 32'(point << 8);
-      write_register(group_address(5, 12'h000), pattern | 32'h11);
+      write_register(group_address(5, 12'h000), pattern | 32'h33);
       write_register(group_address(5, 12'h004), pattern | 32'h22);
+      write_register(group_address(5, 12'h008), {24'h0, location});
+      write_register(group_address(5, 12'h000), pattern | 32'h11);
       sweep_point(1, offset, length, 0, group_address(5, 12'h008), {24'h0, location}, rdata, acknowledged_early, requested_late);
       write_register(group_address(5, 12'h008), {23'h0, 1'b1, location});
       read_register(group_address(5, 12'h000), low);
@@ -1058,6 +1069,46 @@ module propagation_emulator_tb;
       model.record_lo[5] = low;
       model.record_hi[5] = high;
       check_register(group_address(5, 12'h000));
+    end
+
+    // commits held up by a prefetch burst: the strobe turns a complete slot of group 6
+    // into the next one just as the commit arrives, and the core reset lands before
+    // the burst has ended; the commit must then run after the reset, never be lost
+    location = 8'h64;
+    for (int point = 0; point < 8; point++) begin
+      offset = 19.0 + 1.25 * real'(point) + 0.29;
+      pattern = 32'h3C00_0000 | 32'(point << 8);
+      next = int'(model.epoch) + 2;
+      write_register(group_address(6, 12'h000), pattern | 32'h33);
+      write_register(group_address(6, 12'h004), pattern | 32'h22);
+      write_register(group_address(6, 12'h008), {24'h0, 2'd0, 4'(next), 2'd0});
+      write_register(group_address(6, 12'h008), {24'h0, 2'd0, 4'(next), 2'd3});
+      write_register(group_address(6, 12'h008), {24'h0, location});
+      write_register(group_address(6, 12'h000), pattern | 32'h11);
+      fork
+        register_transfer(1, group_address(6, 12'h008), {24'h0, location}, 0, rdata, completed);
+        // the burst then starts in the cycle in which the commit reaches the group
+        begin
+          wait (reg_req === 1'b1);
+          #17.5;
+          issue_strobe_now();
+        end
+        begin
+          wait (reg_req === 1'b1);
+          #(offset);
+          pulse_core_reset(40.0);
+        end
+      join
+      wait_core_ready();
+      write_register(group_address(6, 12'h008), {23'h0, 1'b1, location});
+      read_register(group_address(6, 12'h000), low);
+      read_register(group_address(6, 12'h004), high);
+      if (trace) $display("burst sweep %0.2f ns: 0x%08h%08h", offset, high, low);
+      if (!({high, low} === {pattern | 32'h22, pattern | 32'h11} || {high, low} === 64'h0))
+        fail($sformatf("commit behind a burst, core reset at %0.2f ns: stored 0x%08h%08h", offset, high, low));
+      model.memory[6][location] = {high, low};
+      model.record_lo[6] = low;
+      model.record_hi[6] = high;
     end
 
     // register reset over a write of CHANNEL_BAND; a lost write is allowed, a double one is not visible
@@ -1193,7 +1244,8 @@ module propagation_emulator_tb;
 
   // Races with a strobe: a commit of word 3 and a GROUP_RUN write swept across
   // the strobe. Groups 6 and 7 carry no band, so the undecided outcome never
-  // reaches the sums; it is read back from the registers instead.
+  // reaches the sums; it is read back from the registers instead. Then a group
+  // restarted before it has drained, and a commit that meets prefetch bursts.
 
   localparam int RACE_POINTS = 20;
 
@@ -1203,17 +1255,24 @@ module propagation_emulator_tb;
     logic [31:0] top_status;
     logic [31:0] rdata;
     logic [7:0] bits;
+    logic [7:0] location;
     bit completed;
+    bit missed;
     int slot;
     int next;
     int used;
+    real threshold;
+    realtime request;
+    realtime idle_latency;
+    realtime latency;
     start_run();
     set_sources(SOURCE_RANDOM);
     set_bands(0, 8'b00_10_01_00);
+    set_bands(1, spread_bands(1));
     set_bands(6, 8'hFF);
     set_bands(7, 8'hFF);
-    set_run(8'h81);
-    family_records(0, 4, 1, 14.0);
+    set_run(8'h83);
+    family_records(0, 8, 1, 14.0);
     load_batch();
     issue_strobe();
 
@@ -1251,7 +1310,10 @@ module propagation_emulator_tb;
     end
     if (trace) $display("commit race: %0d of %0d in time", used, RACE_POINTS);
 
-    // the groups and the hub take a run bit written in any cycle at the same strobe
+    // the groups and the hub take a run bit written in any cycle at the same strobe;
+    // the first offset at which the write is in time is kept for the restart below
+    threshold = -1.0;
+    missed = 0;
     for (int point = 0; point < 12; point++) begin
       bits = model.group_run ^ 8'h40;
       fork
@@ -1268,12 +1330,74 @@ module propagation_emulator_tb;
       read_register(group_address(6, 12'h010), status);
       if (top_status[14] !== status[12]) fail("group 6 and the top disagree on its run bit");
       if (trace) $display("run race %0d: %s", point, (status[12] == bits[6]) ? "this strobe" : "next strobe");
+      if (status[12] == bits[6] && missed && threshold < 0.0) threshold = 3.75 * real'(point) + 5.0;
+      missed = (status[12] != bits[6]);
       model.running[6] = status[12];
       issue_strobe();
       check_top();
       check_register(group_address(6, 12'h010));
     end
     check_group(0);
+
+    // group 1 stops and starts again three instants later, before its last samples
+    // have left: channel 5, live again from the restart, starts its sections from
+    // zero and not from the samples that were still in flight
+    if (threshold < 0.0) begin
+      fail("the run race found no offset at which the write reached its strobe");
+    end else begin
+      batch.push_back(make_record(5, int'(model.epoch) + 2, with_coefficient(fixed_delay(6.0), 0.625, 16'h0000)));
+      load_batch();
+      bits = model.group_run;
+      set_run(bits & ~8'h02);
+      fork
+        register_transfer(1, top_address(12'h004), {24'h0, bits}, 0, rdata, completed);
+        begin
+          wait (reg_req === 1'b1);
+          request = $realtime;
+          #(threshold - 5.0);
+          issue_strobe_now();
+          model.group_run = bits;
+          #(request + threshold + 10.0 - $realtime);
+          issue_strobe_now();
+        end
+      join
+      wait_cycles(STROBE_SETTLE_CYCLES);
+      check_group(1);
+      check_top();
+    end
+
+    // bursts of all four channels of group 1 start at a strobe, raced by a commit to
+    // a word that no record uses; it waits for one burst at most, four clk_core cycles,
+    // so it is acknowledged at most one clk_reg cycle later than on an idle memory
+    location = {2'd0, 4'(int'(model.epoch) + 3), 2'd1};
+    register_transfer(1, group_address(1, 12'h008), {24'h0, location}, 1, rdata, completed);
+    idle_latency = acknowledge_time - request_time;
+    write_register(group_address(1, 12'h000), 32'h0);
+    for (int point = 0; point < 6; point++) begin
+      // words 0 and 3 of the slot after next, with a tag that never matches
+      next = int'(model.epoch) + 2;
+      write_register(group_address(1, 12'h004), {8'h0, 8'(next + 128), 16'h0});
+      for (int c = 0; c < SLOTS; c++) begin
+        write_register(group_address(1, 12'h008), {24'h0, 2'(c), 4'(next), 2'd0});
+        write_register(group_address(1, 12'h008), {24'h0, 2'(c), 4'(next), 2'd3});
+      end
+      location = {2'd0, 4'(next + 1), 2'd1};
+      fork
+        register_transfer(1, group_address(1, 12'h008), {24'h0, location}, 1, rdata, completed);
+        begin
+          wait (reg_req === 1'b1);
+          #(5.0 * real'(point) + 2.5);
+          issue_strobe_now();
+        end
+      join
+      latency = acknowledge_time - request_time;
+      if (trace) $display("burst race %0d: %0.1f ns, idle %0.1f ns", point, latency, idle_latency);
+      if (latency > idle_latency + 10.5)
+        fail($sformatf("commit raced by a strobe %0.1f ns after its request took %0.1f ns, idle %0.1f ns",
+                       5.0 * real'(point) + 2.5, latency, idle_latency));
+      wait_cycles(STROBE_SETTLE_CYCLES);
+    end
+    check_group(1);
   endtask
 
   // Groups: stop and restart mid-traffic, a stopped group loaded and started
@@ -1452,7 +1576,6 @@ module propagation_emulator_tb;
     start_run();
     set_sources(SOURCE_RANDOM);
     set_bands(0, 8'b00_10_01_00);
-    set_run(8'h01);
     for (int c = 0; c < SLOTS; c++) begin
       for (int e = 1; e <= QUEUE_DEPTH; e++) begin
         p = with_coefficient(fixed_delay(4.0 + 7.5 * real'(e) + real'(c)), 0.25 - 0.0625 * real'(c), 16'h0010);
@@ -1460,7 +1583,17 @@ module propagation_emulator_tb;
         batch.push_back(make_record(c, e, p));
       end
     end
+    // channel 11 has records back to back and its neighbours none, so its next
+    // burst starts as soon as the rings have taken the record it switches to
+    for (int e = 1; e <= 4; e++) begin
+      p = with_coefficient(fixed_delay(9.0 + real'(e)), -0.375, 16'h0000);
+      p.phase_start = 32'h3000_0000 * e;
+      p.phase_rate = 32'h0100_0000;
+      batch.push_back(make_record(11, e, p));
+    end
     load_batch();
+    set_bands(2, 8'b01_11_11_11);
+    set_run(8'h05);
     check_group(0);
 
     // memory reads and commits to unused slots keep the port busy through the burst
@@ -1570,6 +1703,15 @@ module propagation_emulator_tb;
     end
     write_register(group_address(4, 12'h008), {24'h0, 2'd1, 4'd9, 2'd2});
     check_group(4);
+
+    // a read-back leaves the word as it was, whatever RECORD_LO and RECORD_HI hold
+    write_register(group_address(4, 12'h000), 32'h5EED_1E55);
+    write_register(group_address(4, 12'h004), 32'hA11C_E000);
+    repeat (2) begin
+      write_register(group_address(4, 12'h008), {23'h0, 1'b1, 2'd1, 4'd9, 2'd1});
+      check_register(group_address(4, 12'h000));
+      check_register(group_address(4, 12'h004));
+    end
 
     // GROUP_RUN takes effect at the strobe; bands 3 are left out of every sum
     set_bands(0, 8'b11_01_11_00);
