@@ -11,3 +11,9 @@ proc build_clock_tree {max_skew} {
 proc keep_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# Clock trees on the given nets alone, each built and balanced on its own,
+# with the skew bounded and the slew at register pins held under max_slew
+proc build_clock_trees {max_skew max_slew nets} {
+    clock_tree_synthesis -max_skew $max_skew -max_sink_slew $max_slew -clk_nets $nets -no_tree_balance
+}
