@@ -149,3 +149,43 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,204
      - 29,161
+   * - :doc:`propagation_emulator_clock_tree`, final tree
+     - propagation_emulator
+     - clock tree, repaired
+     - 72.6
+     - 0
+     - 5.2 (FF and SS)
+     - not routed
+     - not routed
+     - 2,062
+     - 16,453
+   * - :doc:`propagation_emulator_final`, first
+     - propagation_emulator
+     - final; sign-off slack and electrical failed
+     - 36.0 (sign-off 39.8)
+     - 0
+     - 4.5 (sign-off 4.6, FF)
+     - 0 (global route)
+     - 0
+     - 2,184
+     - 18,247
+   * - :doc:`propagation_emulator_final`, port buffers
+     - propagation_emulator
+     - final; sign-off timing passed
+     - 36.4 (sign-off 94.8)
+     - 0
+     - 4.9 (sign-off 0.9, FF)
+     - 0 (global route)
+     - 0
+     - 2,186
+     - 18,025
+   * - :doc:`propagation_emulator_final`, final
+     - propagation_emulator
+     - final, extracted; sign-off timing passed
+     - 38.6 (sign-off 91.7)
+     - 0
+     - 15.1 (sign-off 13.4, FF)
+     - 0 (global route)
+     - 0
+     - 2,270
+     - 19,012

@@ -1,17 +1,19 @@
-# Clock transition at every pin of the clock tree of channel_group, at one
-# corner (CORNER is SS, TT or FF) in one mode (MODE is func or shift), on the
-# final layout (ROUTED) with its extracted parasitics (SPEF). The report goes
-# to REPORT, and the check fails where a pin is over 60 ps.
+# Clock transition at every pin of the clock tree of a level, at one corner
+# (CORNER is SS, TT or FF) in one mode (MODE is func or shift), on the final
+# layout (ROUTED) with its extracted parasitics (SPEF). The top also reads
+# the partition's view of the corner from PARTITION_VIEWS. The report goes to
+# REPORT, and the check fails where a pin is over 60 ps.
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set limit 60.0
 
 # Views of the corner, for every threshold flavour that the layout may use,
-# then the layout and the constraints of the mode as sign-off reads them
-# behind a built tree. A layout that is loaded already is checked as it
-# stands.
+# then the layout and the constraints of its level and of the mode as
+# sign-off reads them behind a built tree. A layout that is loaded already is
+# checked as it stands.
 if {[ord::get_db_block] eq "NULL"} {
+    set role [dict get {SS slow TT typical FF fast} $corner]
     set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
     foreach vt {LVT SLVT RVT} {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -23,13 +25,16 @@ if {[ord::get_db_block] eq "NULL"} {
     foreach macro {fakeregfile_128x64 fakeram_256x64} {
         read_liberty $lib_dir/$macro.lib
     }
+    if {[info exists ::env(PARTITION_VIEWS)]} {
+        read_liberty $::env(PARTITION_VIEWS)/channel_group_$role.lib
+    }
     read_db $::env(ROUTED)
 
     set SIGNOFF_MODE $mode
     set SIGNOFF_CORNER $corner
-    set SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
+    set SIGNOFF_ROLE $role
     set clock_tree_built 1
-    read_sdc constraints/channel_group.$mode.sdc
+    read_sdc constraints/[[ord::get_db_block] getName].$mode.sdc
     read_spef $::env(SPEF)
     set_propagated_clock [all_clocks]
 }

@@ -1,17 +1,21 @@
-# Layers of the routed clock trunk of channel_group (ROUTED), written to
-# REPORT. The check fails where trunk wire stands on a layer other than M5
-# and M6.
+# Layers of the routed clock trunk of a level (ROUTED), written to REPORT.
+# The check fails where trunk wire stands on a layer other than the level's
+# trunk layers: M5 and M6 in channel_group, M6 and M7 at the top.
 
 if {[ord::get_db_block] eq "NULL"} {
     read_db $::env(ROUTED)
 }
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set trunk_layers {M5 M6}
+set level_layers {channel_group {M5 M6} propagation_emulator {M6 M7}}
+if {![dict exists $level_layers [$block getName]]} {
+    error "clock_trunk_layers.tcl: no trunk layers known for [$block getName]"
+}
+set trunk_layers [dict get $level_layers [$block getName]]
 
 # Wire within this reach of a pin of its net is pin access: the via stack
-# and the short stubs by which a tree cell's pin on M1 or a macro pin on M4
-# reaches the trunk.
+# and the short stubs by which a tree cell's pin on M1, a macro pin on M4 or
+# a port on M5 reaches the trunk.
 set reach [expr {round(0.5 * $dbu)}]
 
 # Clock network
@@ -140,7 +144,7 @@ foreach layer [lsort [dict keys $length]] {
     }
 }
 if {[dict size $offenders]} {
-    lappend failures "trunk nets off M5 and M6: [join [lrange [lsort [dict keys $offenders]] 0 9] {, }]"
+    lappend failures "trunk nets off [join $trunk_layers { and }]: [join [lrange [lsort [dict keys $offenders]] 0 9] {, }]"
 }
 if {[llength $unrouted]} {
     lappend failures "clock nets without wire: [join [lrange [lsort $unrouted] 0 9] {, }]"

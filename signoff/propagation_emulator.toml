@@ -84,3 +84,274 @@ input_ns = [0.0, 0.0]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port takes byte addresses of 32-bit registers, so the two low address bits select nothing"
+
+# Bumps: 11 x 6 at 40.0 um, 33 VDD and 33 VSS, 16.0 um pads
+[power]
+sources.VDD = [
+  ["M9", 41.200, 33.200],
+  ["M9", 41.200, 25.200],
+  ["M9", 33.200, 33.200],
+  ["M9", 33.200, 25.200],
+  ["M9", 41.200, 113.200],
+  ["M9", 41.200, 105.200],
+  ["M9", 33.200, 113.200],
+  ["M9", 33.200, 105.200],
+  ["M9", 41.200, 193.200],
+  ["M9", 41.200, 185.200],
+  ["M9", 33.200, 193.200],
+  ["M9", 33.200, 185.200],
+  ["M9", 81.200, 73.200],
+  ["M9", 81.200, 65.200],
+  ["M9", 73.200, 73.200],
+  ["M9", 73.200, 65.200],
+  ["M9", 81.200, 153.200],
+  ["M9", 81.200, 145.200],
+  ["M9", 73.200, 153.200],
+  ["M9", 73.200, 145.200],
+  ["M9", 81.200, 233.200],
+  ["M9", 81.200, 225.200],
+  ["M9", 73.200, 233.200],
+  ["M9", 73.200, 225.200],
+  ["M9", 121.200, 33.200],
+  ["M9", 121.200, 25.200],
+  ["M9", 113.200, 33.200],
+  ["M9", 113.200, 25.200],
+  ["M9", 121.200, 113.200],
+  ["M9", 121.200, 105.200],
+  ["M9", 113.200, 113.200],
+  ["M9", 113.200, 105.200],
+  ["M9", 121.200, 193.200],
+  ["M9", 121.200, 185.200],
+  ["M9", 113.200, 193.200],
+  ["M9", 113.200, 185.200],
+  ["M9", 161.200, 73.200],
+  ["M9", 161.200, 65.200],
+  ["M9", 153.200, 73.200],
+  ["M9", 153.200, 65.200],
+  ["M9", 161.200, 153.200],
+  ["M9", 161.200, 145.200],
+  ["M9", 153.200, 153.200],
+  ["M9", 153.200, 145.200],
+  ["M9", 161.200, 233.200],
+  ["M9", 161.200, 225.200],
+  ["M9", 153.200, 233.200],
+  ["M9", 153.200, 225.200],
+  ["M9", 201.200, 33.200],
+  ["M9", 201.200, 25.200],
+  ["M9", 193.200, 33.200],
+  ["M9", 193.200, 25.200],
+  ["M9", 201.200, 113.200],
+  ["M9", 201.200, 105.200],
+  ["M9", 193.200, 113.200],
+  ["M9", 193.200, 105.200],
+  ["M9", 201.200, 193.200],
+  ["M9", 201.200, 185.200],
+  ["M9", 193.200, 193.200],
+  ["M9", 193.200, 185.200],
+  ["M9", 241.200, 73.200],
+  ["M9", 241.200, 65.200],
+  ["M9", 233.200, 73.200],
+  ["M9", 233.200, 65.200],
+  ["M9", 241.200, 153.200],
+  ["M9", 241.200, 145.200],
+  ["M9", 233.200, 153.200],
+  ["M9", 233.200, 145.200],
+  ["M9", 241.200, 233.200],
+  ["M9", 241.200, 225.200],
+  ["M9", 233.200, 233.200],
+  ["M9", 233.200, 225.200],
+  ["M9", 281.200, 33.200],
+  ["M9", 281.200, 25.200],
+  ["M9", 273.200, 33.200],
+  ["M9", 273.200, 25.200],
+  ["M9", 281.200, 113.200],
+  ["M9", 281.200, 105.200],
+  ["M9", 273.200, 113.200],
+  ["M9", 273.200, 105.200],
+  ["M9", 281.200, 193.200],
+  ["M9", 281.200, 185.200],
+  ["M9", 273.200, 193.200],
+  ["M9", 273.200, 185.200],
+  ["M9", 321.200, 73.200],
+  ["M9", 321.200, 65.200],
+  ["M9", 313.200, 73.200],
+  ["M9", 313.200, 65.200],
+  ["M9", 321.200, 153.200],
+  ["M9", 321.200, 145.200],
+  ["M9", 313.200, 153.200],
+  ["M9", 313.200, 145.200],
+  ["M9", 321.200, 233.200],
+  ["M9", 321.200, 225.200],
+  ["M9", 313.200, 233.200],
+  ["M9", 313.200, 225.200],
+  ["M9", 361.200, 33.200],
+  ["M9", 361.200, 25.200],
+  ["M9", 353.200, 33.200],
+  ["M9", 353.200, 25.200],
+  ["M9", 361.200, 113.200],
+  ["M9", 361.200, 105.200],
+  ["M9", 353.200, 113.200],
+  ["M9", 353.200, 105.200],
+  ["M9", 361.200, 193.200],
+  ["M9", 361.200, 185.200],
+  ["M9", 353.200, 193.200],
+  ["M9", 353.200, 185.200],
+  ["M9", 401.200, 73.200],
+  ["M9", 401.200, 65.200],
+  ["M9", 393.200, 73.200],
+  ["M9", 393.200, 65.200],
+  ["M9", 401.200, 153.200],
+  ["M9", 401.200, 145.200],
+  ["M9", 393.200, 153.200],
+  ["M9", 393.200, 145.200],
+  ["M9", 401.200, 233.200],
+  ["M9", 401.200, 225.200],
+  ["M9", 393.200, 233.200],
+  ["M9", 393.200, 225.200],
+  ["M9", 441.200, 33.200],
+  ["M9", 441.200, 25.200],
+  ["M9", 433.200, 33.200],
+  ["M9", 433.200, 25.200],
+  ["M9", 441.200, 113.200],
+  ["M9", 441.200, 105.200],
+  ["M9", 433.200, 113.200],
+  ["M9", 433.200, 105.200],
+  ["M9", 441.200, 193.200],
+  ["M9", 441.200, 185.200],
+  ["M9", 433.200, 193.200],
+  ["M9", 433.200, 185.200],
+]
+sources.VSS = [
+  ["M9", 37.200, 69.200],
+  ["M9", 37.200, 61.200],
+  ["M9", 29.200, 69.200],
+  ["M9", 29.200, 61.200],
+  ["M9", 37.200, 149.200],
+  ["M9", 37.200, 141.200],
+  ["M9", 29.200, 149.200],
+  ["M9", 29.200, 141.200],
+  ["M9", 37.200, 229.200],
+  ["M9", 37.200, 221.200],
+  ["M9", 29.200, 229.200],
+  ["M9", 29.200, 221.200],
+  ["M9", 77.200, 29.200],
+  ["M9", 77.200, 21.200],
+  ["M9", 69.200, 29.200],
+  ["M9", 69.200, 21.200],
+  ["M9", 77.200, 109.200],
+  ["M9", 77.200, 101.200],
+  ["M9", 69.200, 109.200],
+  ["M9", 69.200, 101.200],
+  ["M9", 77.200, 189.200],
+  ["M9", 77.200, 181.200],
+  ["M9", 69.200, 189.200],
+  ["M9", 69.200, 181.200],
+  ["M9", 117.200, 69.200],
+  ["M9", 117.200, 61.200],
+  ["M9", 109.200, 69.200],
+  ["M9", 109.200, 61.200],
+  ["M9", 117.200, 149.200],
+  ["M9", 117.200, 141.200],
+  ["M9", 109.200, 149.200],
+  ["M9", 109.200, 141.200],
+  ["M9", 117.200, 229.200],
+  ["M9", 117.200, 221.200],
+  ["M9", 109.200, 229.200],
+  ["M9", 109.200, 221.200],
+  ["M9", 157.200, 29.200],
+  ["M9", 157.200, 21.200],
+  ["M9", 149.200, 29.200],
+  ["M9", 149.200, 21.200],
+  ["M9", 157.200, 109.200],
+  ["M9", 157.200, 101.200],
+  ["M9", 149.200, 109.200],
+  ["M9", 149.200, 101.200],
+  ["M9", 157.200, 189.200],
+  ["M9", 157.200, 181.200],
+  ["M9", 149.200, 189.200],
+  ["M9", 149.200, 181.200],
+  ["M9", 197.200, 69.200],
+  ["M9", 197.200, 61.200],
+  ["M9", 189.200, 69.200],
+  ["M9", 189.200, 61.200],
+  ["M9", 197.200, 149.200],
+  ["M9", 197.200, 141.200],
+  ["M9", 189.200, 149.200],
+  ["M9", 189.200, 141.200],
+  ["M9", 197.200, 229.200],
+  ["M9", 197.200, 221.200],
+  ["M9", 189.200, 229.200],
+  ["M9", 189.200, 221.200],
+  ["M9", 237.200, 29.200],
+  ["M9", 237.200, 21.200],
+  ["M9", 229.200, 29.200],
+  ["M9", 229.200, 21.200],
+  ["M9", 237.200, 109.200],
+  ["M9", 237.200, 101.200],
+  ["M9", 229.200, 109.200],
+  ["M9", 229.200, 101.200],
+  ["M9", 237.200, 189.200],
+  ["M9", 237.200, 181.200],
+  ["M9", 229.200, 189.200],
+  ["M9", 229.200, 181.200],
+  ["M9", 277.200, 69.200],
+  ["M9", 277.200, 61.200],
+  ["M9", 269.200, 69.200],
+  ["M9", 269.200, 61.200],
+  ["M9", 277.200, 149.200],
+  ["M9", 277.200, 141.200],
+  ["M9", 269.200, 149.200],
+  ["M9", 269.200, 141.200],
+  ["M9", 277.200, 229.200],
+  ["M9", 277.200, 221.200],
+  ["M9", 269.200, 229.200],
+  ["M9", 269.200, 221.200],
+  ["M9", 317.200, 29.200],
+  ["M9", 317.200, 21.200],
+  ["M9", 309.200, 29.200],
+  ["M9", 309.200, 21.200],
+  ["M9", 317.200, 109.200],
+  ["M9", 317.200, 101.200],
+  ["M9", 309.200, 109.200],
+  ["M9", 309.200, 101.200],
+  ["M9", 317.200, 189.200],
+  ["M9", 317.200, 181.200],
+  ["M9", 309.200, 189.200],
+  ["M9", 309.200, 181.200],
+  ["M9", 357.200, 69.200],
+  ["M9", 357.200, 61.200],
+  ["M9", 349.200, 69.200],
+  ["M9", 349.200, 61.200],
+  ["M9", 357.200, 149.200],
+  ["M9", 357.200, 141.200],
+  ["M9", 349.200, 149.200],
+  ["M9", 349.200, 141.200],
+  ["M9", 357.200, 229.200],
+  ["M9", 357.200, 221.200],
+  ["M9", 349.200, 229.200],
+  ["M9", 349.200, 221.200],
+  ["M9", 397.200, 29.200],
+  ["M9", 397.200, 21.200],
+  ["M9", 389.200, 29.200],
+  ["M9", 389.200, 21.200],
+  ["M9", 397.200, 109.200],
+  ["M9", 397.200, 101.200],
+  ["M9", 389.200, 109.200],
+  ["M9", 389.200, 101.200],
+  ["M9", 397.200, 189.200],
+  ["M9", 397.200, 181.200],
+  ["M9", 389.200, 189.200],
+  ["M9", 389.200, 181.200],
+  ["M9", 437.200, 69.200],
+  ["M9", 437.200, 61.200],
+  ["M9", 429.200, 69.200],
+  ["M9", 429.200, 61.200],
+  ["M9", 437.200, 149.200],
+  ["M9", 437.200, 141.200],
+  ["M9", 429.200, 149.200],
+  ["M9", 429.200, 141.200],
+  ["M9", 437.200, 229.200],
+  ["M9", 437.200, 221.200],
+  ["M9", 429.200, 229.200],
+  ["M9", 429.200, 221.200],
+]

@@ -1,10 +1,12 @@
 # Abstract and timing views of channel_group for the top
 # Included by the root Makefile after the partition's and the top's rules.
 # The views come from GROUP_VIEW_STAGE, a database path without its suffix:
-# the placed partition with estimated wires until it is routed.
+# by default the routed partition with its extracted parasitics and its clock
+# tree. The placed database (build/channel_group/place/5_detail) still serves
+# for a quick look at the top before the partition is routed.
 
 GROUP_VIEWS_DIR := $(GROUP_DIR)/views
-GROUP_VIEW_STAGE ?= $(PLACE_DIR)/5_detail
+GROUP_VIEW_STAGE ?= $(GROUP_DIR)/final/final
 GROUP_VIEW_CORNERS := slow fast typical
 GROUP_LIBS := $(foreach corner,$(GROUP_VIEW_CORNERS),$(GROUP_VIEWS_DIR)/$(GROUP)_$(corner).lib)
 GROUP_VIEW_FILES := $(GROUP_VIEWS_DIR)/$(GROUP).lef $(GROUP_LIBS)
