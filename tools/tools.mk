@@ -7,6 +7,8 @@ PIN := taskset -c $(CPUS)
 
 GATESYN := $(PIN) gatesyn
 LAYPNR := $(PIN) laypnr -threads $(THREADS) -exit
+# The layout tool under a neutral name, for the make fragments outside tools/
+ROUTER := $(LAYPNR)
 EQCHECK := $(PIN) eqcheck
 SIGNOFF := signoff
 
