@@ -82,7 +82,7 @@ ifeq ($(TOP_CHECK_TREE),none)
 define estimate_top_wires
 	env PLATFORM_DIR=$(PLATFORM_DIR) PLACED=$(TOP_CHECK).odb LIBRARIES=$(TOP_FLOW)/libraries.tcl \
 		PARTITION_LIB=$(PARTITION_LIB) TOP_SPEF=$(TOP_CHECK_SPEF) \
-		$(LAYPNR) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/estimate.log 2>&1 \
+		$(ROUTER) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/estimate.log 2>&1 \
 		|| { tail -20 $(CHECKS_DIR)/flat/estimate.log; exit 1; }
 endef
 endif

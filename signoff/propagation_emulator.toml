@@ -85,7 +85,7 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port takes byte addresses of 32-bit registers, so the two low address bits select nothing"
 
-# Bumps: 11 x 6 at 40.0 um, 33 VDD and 33 VSS, 16.0 um pads
+# Bump feed points, written by flow/propagation_emulator/bumps.tcl: 11 x 6 at 40.0 um, 33 VDD and 33 VSS, 16.0 um pads
 [power]
 sources.VDD = [
   ["M9", 41.200, 33.200],

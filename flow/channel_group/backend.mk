@@ -65,7 +65,7 @@ final-group: $(FINAL_DIR)/final.gds
 
 check-clock-layers: $(FINAL_DIR)/final.odb
 	env ROUTED=$(FINAL_DIR)/final.odb REPORT=$(GROUP_REPORTS)/clock_layers.rpt \
-		$(LAYPNR) scripts/clock_trunk_layers.tcl
+		$(ROUTER) scripts/clock_trunk_layers.tcl
 
 CLOCK_CORNERS := SS TT FF
 CLOCK_MODES := func shift
@@ -74,13 +74,13 @@ check-clock-slew: $(FINAL_DIR)/final.odb
 	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 		env PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(FINAL_DIR)/final.odb SPEF=$(FINAL_DIR)/final.spef \
 			CORNER=$$corner MODE=$$mode REPORT=$(GROUP_REPORTS)/clock_slew_$${mode}_$$corner.rpt \
-			$(LAYPNR) scripts/clock_slew.tcl > $(GROUP_REPORTS)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
+			$(ROUTER) scripts/clock_slew.tcl > $(GROUP_REPORTS)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
 		tail -1 $(GROUP_REPORTS)/clock_slew_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
 
 # Each check passes the final layout and fails a copy spoiled to break it
 check-clock-scripts: $(FINAL_DIR)/final.odb
 	env ROUTED=$(FINAL_DIR)/final.odb REPORT=$(GROUP_REPORTS)/test_clock_layers.rpt \
-		$(LAYPNR) tests/scripts/clock_trunk_layers.tcl
+		$(ROUTER) tests/scripts/clock_trunk_layers.tcl
 	env PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(FINAL_DIR)/final.odb SPEF=$(FINAL_DIR)/final.spef \
-		CORNER=SS MODE=func REPORT=$(GROUP_REPORTS)/test_clock_slew.rpt $(LAYPNR) tests/scripts/clock_slew.tcl
+		CORNER=SS MODE=func REPORT=$(GROUP_REPORTS)/test_clock_slew.rpt $(ROUTER) tests/scripts/clock_slew.tcl

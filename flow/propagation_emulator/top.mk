@@ -122,7 +122,7 @@ ir-top: $(TOP_PLACE_DIR)/3_detail.odb
 	@mkdir -p $(TOP_REPORTS)
 	env PLATFORM_DIR=$(PLATFORM_DIR) STAGE_IN=$(TOP_PLACE_DIR)/3_detail BUMP_DIR=$(TOP_FLOORPLAN_DIR) \
 		SDC=$(TOP_SDC) REPORTS=$(TOP_REPORTS) PARTITION_LIB=$(PARTITION_LIB) \
-		$(LAYPNR) $(TOP_FLOW)/ir_estimate.tcl > $(TOP_REPORTS)/ir.log 2>&1 || { tail -20 $(TOP_REPORTS)/ir.log; exit 1; }
+		$(ROUTER) $(TOP_FLOW)/ir_estimate.tcl > $(TOP_REPORTS)/ir.log 2>&1 || { tail -20 $(TOP_REPORTS)/ir.log; exit 1; }
 	@grep -E "^Net|Total power|Percentage drop" $(TOP_REPORTS)/ir.log
 
 # Checks
@@ -133,27 +133,27 @@ check-top-floorplan: $(TOP_PLACE_DIR)/3_detail.odb
 	$(layout_check)
 
 test-top-floorplan:
-	PNR="$(LAYPNR)" tests/scripts/test_check_top_floorplan.sh
+	PNR="$(ROUTER)" tests/scripts/test_check_top_floorplan.sh
 
 # Checks of the final layout's clock tree: trunk layers, and clock slew at
 # every corner in both modes
 
 check-top-clock-layers: $(TOP_FINAL_DIR)/final.odb
 	env ROUTED=$(TOP_FINAL_DIR)/final.odb REPORT=$(TOP_REPORTS)/clock_layers.rpt \
-		$(LAYPNR) scripts/clock_trunk_layers.tcl
+		$(ROUTER) scripts/clock_trunk_layers.tcl
 
 check-top-clock-slew: $(TOP_FINAL_DIR)/final.odb
 	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 		env PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(TOP_FINAL_DIR)/final.odb SPEF=$(TOP_FINAL_DIR)/final.spef \
 			PARTITION_VIEWS=$(PARTITION_VIEWS) CORNER=$$corner MODE=$$mode REPORT=$(TOP_REPORTS)/clock_slew_$${mode}_$$corner.rpt \
-			$(LAYPNR) scripts/clock_slew.tcl > $(TOP_REPORTS)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
+			$(ROUTER) scripts/clock_slew.tcl > $(TOP_REPORTS)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
 		tail -1 $(TOP_REPORTS)/clock_slew_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
 
 # Each check passes the final layout and fails a copy spoiled to break it
 check-top-clock-scripts: $(TOP_FINAL_DIR)/final.odb
 	env ROUTED=$(TOP_FINAL_DIR)/final.odb REPORT=$(TOP_REPORTS)/test_clock_layers.rpt \
-		$(LAYPNR) tests/scripts/clock_trunk_layers.tcl
+		$(ROUTER) tests/scripts/clock_trunk_layers.tcl
 	env PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(TOP_FINAL_DIR)/final.odb SPEF=$(TOP_FINAL_DIR)/final.spef \
 		PARTITION_VIEWS=$(PARTITION_VIEWS) CORNER=SS MODE=func REPORT=$(TOP_REPORTS)/test_clock_slew.rpt \
-		$(LAYPNR) tests/scripts/clock_slew.tcl
+		$(ROUTER) tests/scripts/clock_slew.tcl
