@@ -157,7 +157,8 @@ $(TOP_SYNTH_DIR)/synth.v: export HARDENED := $(GROUP)
 
 synth-top: $(TOP_SYNTH_DIR)/synth.v
 
-early-top: $(TOP_SYNTH_DIR)/synth.v
+# The early run reads the partition's views at every corner.
+early-top: $(TOP_SYNTH_DIR)/synth.v views-group
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --early $(TOP_SYNTH_DIR)/synth.v
 
 # Checks of the project's own scripts

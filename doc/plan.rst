@@ -343,12 +343,19 @@ Size
 Synthesis of one partition at 1.25 ns gives about 22,800 cells (4,361
 registers, 3,365 um2 of standard cells) and the three macros (1,264 um2).
 Scan, taps, the clock tree and repair bring the routed partition to about
-29,000 cells, of which 1,479 are taps. The top synthesizes to about 6,100 cells
-and places at about 13,900, half of them buffers on the long nets across the
-die. With ``ALLPASS_SECTIONS`` = 2 the eight partitions and the top hold about
-27,700 x 8 + 13,900 = 235,000 placed cells without taps, near the planned
-220,000. Three sections would add about 1,900 cells a partition and take the
-partitions further from their planned 26,000, so two are kept.
+29,200 cells, of which 1,479 are taps. The top synthesizes to about 6,100 cells
+and routes at about 19,000, a quarter of them hold buffers. With
+``ALLPASS_SECTIONS`` = 2 the eight partitions and the top hold about
+8 x 27,700 + 19,000 = 240,000 placed cells without taps, 9% over the planned
+220,000, because hold repair adds about 2,700 buffers to each partition (most
+on scan paths) and 4,350 to the top.
+
+Each allpass section adds about 1,900 cells after synthesis. By the
+synthesized count three sections (about 24,700 cells) would bring the
+partition nearest its planned 26,000, and one section (about 25,800 placed
+cells) would bring the placed total nearest 220,000. The layouts and sign-off
+runs so far are all of two sections, the plan's value; moving to three is
+open.
 
 Timing budget
 -------------

@@ -189,3 +189,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 2,270
      - 19,012
+   * - :doc:`channel_group_signoff_2`
+     - channel_group
+     - routed, SIGNOFF PASS
+     - 57.4
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 4,204
+     - 29,161
