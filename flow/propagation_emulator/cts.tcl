@@ -79,11 +79,13 @@ foreach iterm [concat [dict values $partition_pins] $register_pins] {
 puts "cts: [llength $early_pins] port registers, [llength $late_pins] other registers, [dict size $partition_pins] partitions"
 
 # Hand-built part of the tree
+# The buffer's output net takes its name with _out, since a netlist reader
+# refuses a cell and a net of one name.
 proc clock_buffer {name master x y input} {
     global block db
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     $inst setLocation [to_dbu $x] [to_dbu $y]
@@ -156,7 +158,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Trees of the registers and of the register clock
-build_clock_trees 20 45 {clock_late clock_early clk_reg}
+build_clock_trees 20 45 {clock_late_out clock_early_out clk_reg}
 report_cts > $reports/4_cts_tree.rpt
 global_connect
 detailed_placement
@@ -228,7 +230,7 @@ proc delay_buffer {root step} {
     set side [expr {$root eq "clock_late" ? -1.0 : 1.0}]
     set x [expr {$middle + $side * (8.0 + 1.2 * $step)}]
     set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $root/A] -location [list $x $channel_y] \
-        -buffer_name ${root}_delay$step -net_name ${root}_delay$step]
+        -buffer_name ${root}_delay$step -net_name ${root}_delay${step}_out]
     [[[$block findInst [get_full_name $inst]] findITerm Y] getNet] setSigType CLOCK
     estimate_parasitics -placement
 }
