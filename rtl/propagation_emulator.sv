@@ -110,7 +110,6 @@ module propagation_emulator (
     .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
     .clk_core         (clk_core),
-    .core_reset_n     (core_reset_n),
     .core_logic_n     (core_logic_n),
     .groups_ready     (groups_ready),
     .cfg_req          (cfg_req),

@@ -18,7 +18,6 @@ module register_port #(
   output logic [31:0]  reg_rdata,
 
   input  logic         clk_core,
-  input  logic         core_reset_n,
   input  logic         core_logic_n,
   input  logic         groups_ready,
   output logic [7:0]   cfg_req,
@@ -206,10 +205,11 @@ module register_port #(
     end
   end
 
-  // Forwarding stops in the cycle the core reset pin falls, one cycle before
-  // the logic is reset. A register reset clears the request synchronously
-  // instead, because the groups keep running through it.
-  assign cfg_req = group_request & {8{core_reset_n}};
+  // Forwarding stops on the registered core reset, one cycle before the
+  // groups are reset. The raw synchronizer output would reach the groups'
+  // request flops at any phase. A register reset clears the request
+  // synchronously instead, because the groups keep running through it.
+  assign cfg_req = group_request & {8{core_logic_n}};
 
   always_ff @(posedge clk_core) begin
     if (finish) begin

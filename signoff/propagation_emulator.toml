@@ -355,3 +355,30 @@ sources.VSS = [
   ["M9", 429.200, 229.200],
   ["M9", 429.200, 221.200],
 ]
+
+# Crossings between the register port's two clocks
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.pending", "u_register_port.core_done", "u_core_reset.reset_logic_n"]
+stages = 3
+reason = "the four-phase request into clk_core, its done flag back into clk_reg, and the core's reset state into clk_reg, each through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_wdata", "u_register_port.hold_addr", "u_register_port.hold_write", "u_register_port.core_rdata"]
+reason = "access fields held stable in clk_reg while the request is high, and read data held in clk_core while done is high; each is taken only once the synchronized request or done flag has arrived"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_core_reset.stage", "u_register_port.u_reg_reset.stage", "u_register_port.u_reg_reset_core.stage"]
+reason = "each reset pin reaches only the asynchronous clears of its three-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_core_reset.reset_logic_n", "u_register_port.u_reg_reset.reset_logic_n", "u_register_port.u_reg_reset_core.reset_logic_n"]
+reason = "the register after each reset synchronizer takes the asserting edge, which arrives through the last stage's asynchronous clear, into its clock domain; the logic it resets stays in reset for at least 32 cycles of the shortest reset, so a capture that resolves late costs at most one cycle of it"
