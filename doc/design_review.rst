@@ -147,9 +147,11 @@ rows S1 to S5 from the second.
      - Each reset is synchronized on both edges into every domain that uses
        it. Forwarding and acknowledgement stop one cycle before the core logic
        is reset, and the reset lasts at least 40 ns.
-     - Crossing check of the reset structure in sign-off, and the testbench
-       sweep of core resets over register transfers. An RTL simulation shows
-       no metastability, so the sweep covers the order of events only.
+     - The sign-off crossing check of the top, which found the forwarding
+       gate still on the raw synchronizer output (now on the registered
+       reset), and the testbench run ``reset_sweep`` over register transfers.
+       An RTL simulation shows no metastability, so the sweep covers the order
+       of events only.
    * - S4
      - A stopped group with its clock gated cannot take records, and restarts
        without the epoch number, so a record numbered 121 never matches.

@@ -380,5 +380,5 @@ reason = "each reset pin reaches only the asynchronous clears of its three-stage
 scheme = "other"
 modes = ["func"]
 from = ["rst_core_n", "rst_reg_n"]
-to = ["u_core_reset.reset_logic_n", "u_register_port.u_reg_reset.reset_logic_n", "u_register_port.u_reg_reset_core.reset_logic_n"]
+to = ["u_core_reset.reset_logic_n", "u_register_port.u_reg_reset.reset_logic_n"]
 reason = "the register after each reset synchronizer takes the asserting edge, which arrives through the last stage's asynchronous clear, into its clock domain; the logic it resets stays in reset for at least 32 cycles of the shortest reset, so a capture that resolves late costs at most one cycle of it"

@@ -25,14 +25,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # route. Hold keeps 20 ps in hand. With 5 ps and with 10 ps, sign-off read
 # 0.9 and 1.5 ps at the fast corner, on the hub's step from the late east
 # stage to the early output register, where the derates eat the step
-# between the trees.
+# between the trees. Slew is repaired with 40% in hand: one inverter's net
+# that read clean here reached 177 ps against 90 in the sign-off extraction.
 global_route -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 40
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 20
-repair_design
+repair_design -slew_margin 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing

@@ -35,18 +35,28 @@ foreach inst [$block getInsts] {
     dict lappend flops [dict get $chain_of $name] [list $strip $rise $x $name $inst]
 }
 
-# No chain may end on the first stage of a synchronizer: the scan output
-# would be a second reader of that stage that case analysis does not cut, and
-# the crossing check refuses it. The synchronizers of the register port stand
-# together, so the last flop that is no first stage moves to the end.
-set first_stage {*sync*.stage1*}
+# No chain may end on a synchronizer stage that feeds another: the scan
+# output would be a second reader of that stage that case analysis does not
+# cut, and the crossing check refuses it. The synchronizers of the register
+# port stand together, so the last flop that is no such stage moves to the
+# end.
+set inner_stages {*sync*.stage1* *sync*.stage2*}
+proc inner_stage {name} {
+    global inner_stages
+    foreach pattern $inner_stages {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 
 dict for {chain members} $flops {
     foreach key {3 2 1 0} {
         set members [lsort -dictionary -index $key $members]
     }
     set last [expr {[llength $members] - 1}]
-    while {[string match $first_stage [lindex $members $last 3]]} {
+    while {[inner_stage [lindex $members $last 3]]} {
         incr last -1
     }
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
