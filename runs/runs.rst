@@ -199,3 +199,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,204
      - 29,161
+   * - :doc:`propagation_emulator_signoff_2`
+     - propagation_emulator
+     - routed, whole sign-off (cut short)
+     - 110.5 (flow)
+     - 0
+     - 16.9 (flow)
+     - 0
+     - 0
+     - not read
+     - not read
