@@ -31,7 +31,7 @@ TOP_BACKEND := $(addprefix $(TOP_FLOW)/,corners.tcl clock_arrival.tcl clock_repo
 	$(PARTITION_VIEWS)/channel_group_slow.lib $(PARTITION_VIEWS)/channel_group_fast.lib \
 	$(wildcard constraints/*.sdc) constraints/derate.tcl constraints/transition.tcl $(LAYOUT_HOOKS)
 
-.PHONY: floorplan-top place-top ir-top check-top-floorplan test-top-floorplan cts-top route-top final-top \
+.PHONY: floorplan-top place-top ir-top check-top-floorplan test-top-floorplan cts-top route-top eco-top final-top \
 	check-top-clock-layers check-top-clock-slew check-top-clock-scripts picture-top
 
 $(TOP_DIR)/%.odb: TOP := $(TOP_LEVEL)
@@ -91,15 +91,27 @@ $(TOP_ROUTE_DIR)/5_route.odb: STAGE_IN := $(TOP_ROUTE_DIR)/4_cts
 
 route-top: $(TOP_ROUTE_DIR)/5_route.odb
 
+# ECO on the routed database: slew repair on its own extraction, with the
+# test inputs free (see the script)
+
+$(TOP_ROUTE_DIR)/6_eco.sha: $(TOP_ROUTE_DIR)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_BACKEND)
+$(TOP_ROUTE_DIR)/6_eco.odb: $(TOP_ROUTE_DIR)/6_eco.sha
+	$(layout_stage)
+	@cat $(TOP_REPORTS)/6_eco.rpt
+$(TOP_ROUTE_DIR)/6_eco.odb: SCRIPT := $(TOP_FLOW)/eco.tcl
+$(TOP_ROUTE_DIR)/6_eco.odb: STAGE_IN := $(TOP_ROUTE_DIR)/5_route
+
+eco-top: $(TOP_ROUTE_DIR)/6_eco.odb
+
 # Final database, DEF, netlist and parasitics, then the GDS merged from the
 # DEF, the cells' layouts and the partition's GDS
 
-$(TOP_FINAL_DIR)/final.sha: $(TOP_ROUTE_DIR)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_BACKEND)
+$(TOP_FINAL_DIR)/final.sha: $(TOP_ROUTE_DIR)/6_eco.odb $(TOP_FLOW)/final.tcl $(TOP_BACKEND)
 $(TOP_FINAL_DIR)/final.odb: $(TOP_FINAL_DIR)/final.sha
 	$(layout_stage)
 	@cat $(TOP_REPORTS)/final_summary.rpt $(TOP_REPORTS)/final_clock_tree.rpt
 $(TOP_FINAL_DIR)/final.odb: SCRIPT := $(TOP_FLOW)/final.tcl
-$(TOP_FINAL_DIR)/final.odb: STAGE_IN := $(TOP_ROUTE_DIR)/5_route
+$(TOP_FINAL_DIR)/final.odb: STAGE_IN := $(TOP_ROUTE_DIR)/6_eco
 
 $(TOP_FINAL_DIR)/gds.sha: $(TOP_FINAL_DIR)/final.odb $(TOP_FLOW)/stream.py $(PARTITION_LEF) $(PARTITION_GDS)
 $(TOP_FINAL_DIR)/final.gds: $(TOP_FINAL_DIR)/gds.sha
