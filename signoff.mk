@@ -34,12 +34,15 @@ EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)
 .NOTPARALLEL: signoff own-checks
 
 # Whole sign-off
-# One sign-off run at a time, since each takes up to 36 GB.
+# One sign-off run at a time, since each takes up to 36 GB. SIGNOFF_JOBS
+# cores each; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) -f $(ROOT_MAKEFILE) synth-group place-group final-group views-group synth-top place-top final-top
 	@status=0; \
-	$(SIGNOFF) run signoff/$(GROUP).toml || status=1; \
-	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml || status=1; \
+	$(SIGNOFF) run signoff/$(GROUP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -535,8 +535,10 @@ def main():
     except ChainError as error:
         print(f"scan_shift: FAIL {error}")
         return 1
-    for path in args.netlist:
-        copy = os.path.join(args.work, os.path.basename(path).replace(".v", "") + "_logic.v")
+    # Netlists of both levels may share a file name (final.v), so each copy
+    # takes its place in the list too.
+    for index, path in enumerate(args.netlist):
+        copy = os.path.join(args.work, f"{index}_" + os.path.basename(path).replace(".v", "") + "_logic.v")
         strip_physical(path, copy)
         files.append(copy)
     files.append(write_bench(modules[args.top], chains, args.work, args.margin))
