@@ -442,6 +442,17 @@ The static drop limit of 3% per rail is shared between the levels, since their
 drops add: 0.9% inside a partition and 2.0% at the top. For the drop analysis
 each 1R1W macro counts 1.5 mW and the 256x64 macro 0.8 mW.
 
+The partition's supply pins are its M6 straps, 12 of VDD and 13 of VSS across
+its width. Each strap stays one wire, but its pin is cut into abutting pieces
+of about 5.4 um (24 a strap, 288 of VDD and 312 of VSS), the pitch at which the
+top's M7 straps of both rails cross it. The top's drop analysis reads a
+hardened partition's current through its pin shapes, so the pieces put that
+current where it is drawn, along the straps. With whole straps as pins the
+current entered at twelve points a partition, and the top read 2.53% of drop
+at those points (run "Top sign-off, whole run on the rerouted top"); with the
+pieces and the same grid and bumps it read 0.60% on VDD and 0.78% on VSS (run
+"Top drop with the partition's pins in pieces").
+
 Test
 ----
 

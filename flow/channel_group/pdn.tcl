@@ -30,5 +30,39 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# Supply pins in pieces
+# Each M6 strap stays one wire, but its pin is cut into abutting pieces of
+# about 5.4 um, the top's M7 strap pitch for both nets, so that the pins
+# mark where the partition draws its current along the strap. The top's drop
+# analysis reads a hardened partition's current through its pin shapes: as
+# twelve whole straps it drew the current at twelve points and read up to
+# 2.5% of drop there.
+set block [ord::get_db_block]
+set pin_piece [expr {int(round(5.4 * [$block getDbUnitsPerMicron]))}]
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    set straps {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set pieces 0
+    foreach strap $straps {
+        lassign $strap layer x1 y1 x2 y2
+        set count [expr {max(1, int(round(double($x2 - $x1) / $pin_piece)))}]
+        for {set i 0} {$i < $count} {incr i} {
+            set bpin [odb::dbBPin_create $bterm]
+            $bpin setPlacementStatus FIRM
+            set left [expr {$x1 + ($x2 - $x1) * $i / $count}]
+            set right [expr {$x1 + ($x2 - $x1) * ($i + 1) / $count}]
+            odb::dbBox_create $bpin $layer $left $y1 $right $y2
+            incr pieces
+        }
+    }
+    puts "pdn: $net_name pins: [llength $straps] straps in $pieces pieces"
+}
+
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def
