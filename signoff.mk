@@ -24,7 +24,8 @@ TOP_CHECK_TREE := none
 endif
 
 OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split \
-	check-floorplan check-top-floorplan check-clock-layers check-clock-slew
+	check-floorplan check-top-floorplan check-clock-layers check-clock-slew \
+	check-top-clock-layers check-top-clock-slew
 OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split
 
 # The own checks take the databases as they are: none is rebuilt for them.
