@@ -209,3 +209,43 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - not read
      - not read
+   * - :doc:`propagation_emulator_eco`
+     - propagation_emulator
+     - routed, slew ECO; electrical passed
+     - 110.5 (flow)
+     - 0
+     - 16.9 (flow)
+     - 0
+     - 0
+     - 2,209
+     - 18,408
+   * - :doc:`propagation_emulator_ir_pieces`
+     - propagation_emulator
+     - routed on the new abstract; ir passed
+     - 110.5 (flow)
+     - 0
+     - 16.9 (flow)
+     - 0
+     - 0
+     - 2,209
+     - 18,408
+   * - :doc:`signoff_3`
+     - channel_group
+     - routed, SIGNOFF PASS
+     - 57.4
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 4,204
+     - 29,161
+   * - :doc:`signoff_3`
+     - propagation_emulator
+     - routed, SIGNOFF PASS
+     - 135.2
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 2,209
+     - 18,408
