@@ -249,3 +249,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 2,209
      - 18,408
+   * - :doc:`make_signoff`
+     - both
+     - clean checkout to GDS, SIGNOFF PASS at both levels, own scripts passed
+     - 57.4 and 135.2
+     - 0
+     - 6.0 and 7.1
+     - 0
+     - 0
+     - 4,204 and 2,209
+     - 29,161 and 18,408
