@@ -17,9 +17,11 @@ module propagation_emulator_tb;
   end
 
   // clk_reg starts at an odd offset, so its edges never meet those of clk_core
+  localparam real REG_HALF_PERIOD_NS = 5.0;
+
   initial begin
     #3.7;
-    forever #5.0 clk_reg = ~clk_reg;
+    forever #(REG_HALF_PERIOD_NS) clk_reg = ~clk_reg;
   end
 
   // Design under test
@@ -864,6 +866,27 @@ module propagation_emulator_tb;
     set_run(8'h03);
   endtask
 
+  // An idle port takes reg_req at the next clk_reg rising edge. The request then
+  // needs three clk_core edges to cross, and the reset asserts at once, so a reset
+  // 1.5 ns after that edge reaches the core half first.
+  localparam real OVERTAKE_NS = 1.5;
+
+  task automatic overtaken_write();
+    logic [31:0] rdata;
+    bit completed;
+    repeat (8) @(negedge clk_reg);
+    fork
+      register_transfer(1, group_address(6, 12'h00C), {24'h0, ~model.channel_band[6]}, 0, rdata, completed);
+      begin
+        wait (reg_req === 1'b1);
+        #(REG_HALF_PERIOD_NS + OVERTAKE_NS);
+        pulse_register_reset(40.0);
+      end
+    join
+    if (completed) fail("write acknowledged although a register reset overtook its request");
+    check_register(group_address(6, 12'h00C));
+  endtask
+
   task automatic run_resets();
     logic [31:0] rdata;
     bit completed;
@@ -952,6 +975,11 @@ module propagation_emulator_tb;
     model.channel_band[6] = rdata[7:0];
     first_access_after_reset();
     wait_cycles(100);
+
+    // register reset just after the port took a write: the reset reaches the core
+    // half of the handshake before the request has crossed, so the write is dropped
+    overtaken_write();
+    first_access_after_reset();
 
     // test mode: the reset pins act directly
     test_mode = 1'b1;
@@ -1398,6 +1426,106 @@ module propagation_emulator_tb;
       wait_cycles(STROBE_SETTLE_CYCLES);
     end
     check_group(1);
+
+    misplaced_record_race();
+  endtask
+
+  // Misplaced record: channel 0's slot for epoch e holds the record of e + 1. It is
+  // dropped unless a strobe lands in its prefetch burst, and then it must be staged
+  // whole from that slot although the strobe has moved the next slot on. Channel 1
+  // gets the same record in its own slot and the same input, so L2 (channel 0) and
+  // L5 (channel 1) must agree. The model does not know which strobes win, so the
+  // band check stays off until the core reset at the end.
+
+  localparam int MISPLACED_POINTS = 12;
+
+  task automatic misplaced_record_race();
+    parameters_t p;
+    record_t r;
+    logic [63:0] other_word;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [35:0] raced;
+    logic [35:0] placed;
+    bit completed;
+    int next;
+    int used;
+    int signal_cycles;
+
+    band_check_suspended = 1;
+    set_run(8'h00);
+    issue_strobe();
+    for (int c = 0; c < 2; c++) begin
+      source_kind[c] = SOURCE_STEP;
+      source_period[c] = 5;
+    end
+    set_bands(0, 8'b11_11_10_01);
+    p = with_sections(fixed_delay(6.5), 0.375, 16'h0040, 0.5, 16'h0000);
+    p.phase_start = 32'h1000_0000;
+    p.phase_rate = 32'h0123_4567;
+    other_word = {16'h0000, coefficient_value(0.25), 16'h0100, coefficient_value(-0.75)};
+
+    used = 0;
+    for (int point = 0; point < MISPLACED_POINTS; point++) begin
+      next = int'(model.epoch) + 1;
+      r = make_record(0, next + 1, p);
+      for (int w = 0; w < 3; w++) begin
+        write_register(group_address(0, 12'h000), r.words[64 * w +: 32]);
+        write_register(group_address(0, 12'h004), r.words[64 * w + 32 +: 32]);
+        write_register(group_address(0, 12'h008), {24'h0, 2'd0, 4'(next), 2'(w)});
+        write_register(group_address(0, 12'h008), {24'h0, 2'd1, 4'(next + 1), 2'(w)});
+      end
+      // a different word 3 in channel 0's next slot, left incomplete by a commit of word 0
+      write_register(group_address(0, 12'h000), other_word[31:0]);
+      write_register(group_address(0, 12'h004), other_word[63:32]);
+      write_register(group_address(0, 12'h008), {24'h0, 2'd0, 4'(next + 1), 2'd3});
+      write_register(group_address(0, 12'h008), {24'h0, 2'd0, 4'(next + 1), 2'd0});
+      write_register(group_address(0, 12'h000), r.words[192 +: 32]);
+      write_register(group_address(0, 12'h004), r.words[224 +: 32]);
+      write_register(group_address(0, 12'h008), {24'h0, 2'd1, 4'(next + 1), 2'd3});
+      set_run(8'h01);
+
+      fork
+        register_transfer(1, group_address(0, 12'h008), {24'h0, 2'd0, 4'(next), 2'd3}, 0, rdata, completed);
+        begin
+          wait (reg_req === 1'b1);
+          #(2.5 * real'(point) + 10.0);
+          issue_strobe_now();
+        end
+      join
+      model.memory[0][{2'd0, 4'(next), 2'd3}] = r.words[192 +: 64];
+      wait_cycles(STROBE_SETTLE_CYCLES);
+      issue_strobe();
+      read_register(group_address(0, 12'h010), status);
+      if (!status[9]) fail($sformatf("channel 1 not live at epoch %0d", next + 1));
+      if (trace) $display("misplaced record %0d: %s", point, status[8] ? "used" : "dropped");
+
+      if (status[8]) begin
+        used++;
+        signal_cycles = 0;
+        for (int cycle_count = 0; cycle_count < 240; cycle_count++) begin
+          @(negedge clk_core);
+          raced = band_sample[36 +: 36];
+          placed = band_sample[72 +: 36];
+          if (raced !== placed) begin
+            fail($sformatf("misplaced record %0d: L2 I %0d Q %0d, same record in its slot gives L5 I %0d Q %0d",
+                           point, $signed(raced[35:18]), $signed(raced[17:0]), $signed(placed[35:18]),
+                           $signed(placed[17:0])));
+            break;
+          end
+          if (placed !== '0) signal_cycles++;
+        end
+        if (signal_cycles == 0) fail($sformatf("misplaced record %0d: no signal reached L5", point));
+      end
+
+      set_run(8'h00);
+      issue_strobe();
+    end
+    if (trace) $display("misplaced record: used at %0d of %0d points", used, MISPLACED_POINTS);
+
+    pulse_core_reset(40.0);
+    wait_core_ready();
+    check_top();
   endtask
 
   // Groups: stop and restart mid-traffic, a stopped group loaded and started
