@@ -259,3 +259,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,204 and 2,209
      - 29,161 and 18,408
+   * - :doc:`mutants`
+     - both
+     - testbench against the surviving mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
