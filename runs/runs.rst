@@ -269,3 +269,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 
      - 
      - 
+   * - :doc:`signoff_4`
+     - both
+     - routed, SIGNOFF PASS at both levels with the new testbench
+     - 57.4 and 135.2
+     - 0
+     - 6.0 and 7.1
+     - 0
+     - 0
+     - 4,204 and 2,209
+     - 29,161 and 18,408

@@ -76,8 +76,8 @@ What these runs left out or only estimated, as their notes say:
 * The crossing of ``rst_core_n`` is listed with its reason and not verified.
 * Macro timing and power rest on typical-only macro views; glitch power is
   left out.
-* Mutants that survived (9 in the partition's draw, 6 in the top's) have no
-  test yet that catches them.
+* Mutants that survived (9 in the partition's draw, 6 in the top's) had no
+  test that caught them; run record "Surviving mutants" follows them up.
 
 The project's own scripts ran on the same layouts (``make own-checks``):
 scan shift through all 18 chains of the top (and both of the partition),
