@@ -35,3 +35,11 @@ macro_mw = { fakeregfile_128x64 = 1.5, fakeram_256x64 = 0.8 }
 [[goal]]
 figure = "bench_channel_rate_msps"
 min = 200.0
+
+# Outline from 54% starting utilization at 2:1: the cells that enter global
+# placement (synthesized cells with their scan flops) and the three macros,
+# about 137.4 x 69.9 um of die
+[[goal]]
+figure = "die_area_um2"
+min = 9500.0
+max = 9700.0

@@ -83,3 +83,10 @@ min = 200.0
 figure = "latency_headroom_cycles"
 value = "28 + 4 * bench_allpass_sections - bench_latency_cycles"
 min = 0
+
+# Outline that follows from the partition's: eight partitions and the hub
+# slot in a 3 by 3 grid, channels of at most 12 um, about 472 x 251 um of die
+[[goal]]
+figure = "die_area_um2"
+min = 117000.0
+max = 120000.0
