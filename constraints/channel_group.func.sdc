@@ -21,29 +21,36 @@ source [file join [file dirname [info script]] transition.tcl]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# The top drives in_*, cfg_* and rst_n from registers placed next to the
-# partition: 65 ps clock to output, 50 ps of buffer and wire, 30 ps between the
-# two trees. in_epoch selects the ramp and slot state in its own cycle, so it
-# keeps that 145 ps plus 55 ps of margin. The other inputs feed registers
-# almost at once, so the top may use 400 ps. The outputs leave from registers:
-# 65 ps clock to output, 100 ps to the east or south pins and 30 ps of skew
-# leave the top 800 ps of the cycle to reach the hub or the register port.
+# The budgets follow the routed top at the slow corner, counted like these
+# from the mean clock arrival. The spine's mid stage, on the late tree,
+# reaches the inputs of the farthest group (group 7, in the north-east) 607 ps
+# after the mean arrival, and the register port in the south strip reaches the
+# configuration bus of group 5 at 611 ps. Both get 650 ps, since the partition
+# takes them into registers at once and needs about 100 ps of the rest. The
+# synchronized reset arrives by 416 ps and gets 450 ps. in_epoch selects the
+# ramp and slot state in its own cycle, so the partition keeps most of the
+# cycle for it: the top's copy of the strobe stands beside each group and
+# gets 250 ps. Behind the outputs the top needs 533 ps to bring out_* of group
+# 2 to the hub's input registers, and 804 ps to bring cfg_ack of group 7 to
+# the register port, setup and uncertainty included; they get 600 and 850 ps.
 # Hold gets no credit for the top's clock to output.
 
 # West edge
-set_input_delay {*}$outside -max 400 [get_ports {in_valid in_slot[*] in_sample[*]}]
+set_input_delay {*}$outside -max 650 [get_ports {in_valid in_slot[*] in_sample[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_slot[*] in_sample[*]}]
-set_input_delay {*}$outside -max 200 [get_ports in_epoch]
+set_input_delay {*}$outside -max 250 [get_ports in_epoch]
 set_input_delay {*}$outside -min 0 [get_ports in_epoch]
 
 # East edge
-set_output_delay {*}$outside -max 800 [get_ports {out_valid out_slot[*] out_band[*] out_sample[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {out_valid out_slot[*] out_band[*] out_sample[*]}]
+set_output_delay {*}$outside -max 600 [get_ports {out_valid out_band[*] out_sample[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_band[*] out_sample[*]}]
 
 # South edge: reset and configuration bus
-set_input_delay {*}$outside -max 400 [get_ports {rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
-set_output_delay {*}$outside -max 800 [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$outside -max 450 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 650 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
+set_output_delay {*}$outside -max 850 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # South edge: scan, unused in this mode, at half the cycle each way

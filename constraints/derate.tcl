@@ -42,12 +42,17 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -net_delay 0.95
 
 # Macros with a typical view only
-# They get a further 10% each way on top of the corner's figure, because their
-# single view does not follow the corner.
+# Their single view does not follow the corner, so their delays get a further
+# 10% each way on top of the corner's figure, and their setup and hold checks
+# grow by the same 10% (the setup check by the corner's late figure as well).
+# The early factor of a check scales the hold requirement, so above 1 it makes
+# hold harder.
 foreach derate_macro {fakeregfile_128x64 fakeram_256x64} {
     set derate_cells [get_lib_cells -quiet */$derate_macro]
     if {[llength $derate_cells]} {
         set_timing_derate -late -cell_delay [expr {$derate_late_data * 1.10}] $derate_cells
         set_timing_derate -early -cell_delay [expr {0.95 * 0.90}] $derate_cells
+        set_timing_derate -late -cell_check [expr {$derate_late_data * 1.10}] $derate_cells
+        set_timing_derate -early -cell_check 1.10 $derate_cells
     }
 }

@@ -13,7 +13,6 @@ set_clock_uncertainty -setup 300 [get_clocks clk_reg]
 set_clock_uncertainty -hold 10 [get_clocks clk_reg]
 
 # Scan shift, with the reset pins acting directly past the synchronizers
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -54,6 +53,18 @@ for {set chain 0} {$chain < 17} {incr chain} {
     lappend core_scan_in scan_in\[$chain\]
     lappend core_scan_out scan_out\[$chain\]
 }
+# scan_en reaches the flops of both clocks and every partition. It is timed
+# as an input on both shift clocks with the scan data's budget, so that its
+# tree reaches every scan flop within the shift cycle. The tester switches
+# scan_en with the shift clocks, so its launch against the other clock is no
+# crossing: those paths get a whole shift cycle, less the setup uncertainty,
+# in place of the 1.25 ns crossing bound below.
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$register -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
+set_max_delay -ignore_clock_latency 9700 -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 9700 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
 set_input_delay {*}$core -max 2000 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 2000 [get_ports $core_scan_out]

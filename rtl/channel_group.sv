@@ -10,7 +10,6 @@ module channel_group #(
   input  logic [23:0] in_sample,
   input  logic        in_epoch,
   output logic        out_valid,
-  output logic [1:0]  out_slot,
   output logic [1:0]  out_band,
   output logic [31:0] out_sample,
   input  logic        clk_core,
@@ -229,7 +228,6 @@ module channel_group #(
     .rotated_q    (rotated_q),
     .channel_band (channel_band),
     .out_valid    (out_valid),
-    .out_slot     (out_slot),
     .out_band     (out_band),
     .out_sample   (out_sample)
   );

@@ -1,4 +1,4 @@
-// Group output register with the slot and band of each sample
+// Group output register with the band of each sample
 module group_output #(
   parameter int ROTATOR_LATENCY = 4
 ) (
@@ -10,7 +10,6 @@ module group_output #(
   input  logic [15:0] rotated_q,
   input  logic [7:0]  channel_band,
   output logic        out_valid,
-  output logic [1:0]  out_slot,
   output logic [1:0]  out_band,
   output logic [31:0] out_sample
 );
@@ -49,7 +48,6 @@ module group_output #(
   end
 
   always_ff @(posedge clk) begin
-    out_slot <= tag_slot[ROTATOR_LATENCY-1];
     out_band <= channel_band[2*tag_slot[ROTATOR_LATENCY-1] +: 2];
     out_sample <= {rotated_i, rotated_q};
   end

@@ -1,5 +1,5 @@
 // Ports of channel_group with one flop on each clock, for the constraint tests
-module channel_group (clk_core, rst_n, in_valid, in_slot, in_sample, in_epoch, out_valid, out_slot, out_band, out_sample, cfg_req, cfg_write, cfg_addr, cfg_wdata, cfg_run, cfg_ack, cfg_rdata, scan_en, scan_in, scan_out);
+module channel_group (clk_core, rst_n, in_valid, in_slot, in_sample, in_epoch, out_valid, out_band, out_sample, cfg_req, cfg_write, cfg_addr, cfg_wdata, cfg_run, cfg_ack, cfg_rdata, scan_en, scan_in, scan_out);
   input clk_core;
   input rst_n;
   input in_valid;
@@ -7,7 +7,6 @@ module channel_group (clk_core, rst_n, in_valid, in_slot, in_sample, in_epoch, o
   input [23:0] in_sample;
   input in_epoch;
   output out_valid;
-  output [1:0] out_slot;
   output [1:0] out_band;
   output [31:0] out_sample;
   input cfg_req;
