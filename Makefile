@@ -90,7 +90,7 @@ place-group: $(PLACE_DIR)/5_detail.odb
 # Checks of the layout
 
 check-floorplan check-scripts: PLACED := $(PLACE_DIR)/5_detail.odb
-check-floorplan check-scripts: NETLIST := $(SYNTH_DIR)/synth.v
+check-floorplan check-scripts: NETLIST := $(PLACE_DIR)/3_scan.def
 
 check-floorplan: SCRIPT := scripts/check_floorplan.tcl
 check-floorplan: $(PLACE_DIR)/5_detail.odb

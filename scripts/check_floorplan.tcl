@@ -1,5 +1,5 @@
-# Placed channel_group (PLACED, and its synthesized NETLIST) against the
-# floorplan and scan targets
+# Placed channel_group (PLACED, and the DEF of the netlist that enters global
+# placement as NETLIST) against the floorplan and scan targets
 
 if {[ord::get_db_block] eq "NULL"} {
     read_db $::env(PLACED)
@@ -25,19 +25,57 @@ set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 
 # Outline
-# The utilization at the start counts the cells of the synthesized netlist
-# and the macros against the core.
+# The die and core are the fixed sizes derived in the plan. The starting
+# utilization counts the cells that enter global placement, read from that
+# stage's DEF (NETLIST): synthesized cells with their scan flops, and the
+# macros. Taps are left out and reported apart.
+set fixed_die {137.322 69.930}
+set fixed_core {1.080 1.080 136.242 68.850}
+set exact 0.0005
+foreach value [list [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}]] want $fixed_die side {width height} {
+    if {abs($value - $want) > $exact} {
+        miss [format "die %s %.3f um, not the fixed %.3f" $side $value $want]
+    }
+}
+foreach value [list $core_llx $core_lly $core_urx $core_ury] want $fixed_core {
+    if {abs($value - $want) > $exact} {
+        miss [format "core %.3f %.3f %.3f %.3f um, not the fixed %s" $core_llx $core_lly $core_urx $core_ury $fixed_core]
+        break
+    }
+}
+
 set cell_area 0.0
+set tap_area 0.0
+set components 0
 set stream [open $::env(NETLIST)]
+set inside 0
 while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> name]} {
+    if {[regexp {^COMPONENTS\s} $line]} {
+        set inside 1
+        continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} {
+        break
+    }
+    if {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+        incr components
         set master [$db findMaster $name]
-        if {$master ne "NULL" && ![$master isBlock]} {
-            set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        if {$master eq "NULL"} {
+            miss "component master $name of the entry DEF is unknown"
+            continue
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        if {[string match TAPCELL* $name]} {
+            set tap_area [expr {$tap_area + $area}]
+        } elseif {![$master isBlock]} {
+            set cell_area [expr {$cell_area + $area}]
         }
     }
 }
 close $stream
+if {!$components} {
+    miss "no components read from $::env(NETLIST)"
+}
 
 set macros {}
 set macro_area 0.0
@@ -50,8 +88,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
-puts [format "check_floorplan: core %.2f x %.2f um, start utilization %.3f, aspect %.3f" \
-    $core_width $core_height $utilization $aspect]
+puts [format "check_floorplan: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, start utilization %.4f, aspect %.3f, taps %.1f um2 apart" \
+    [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] $core_width $core_height $cell_area $macro_area $utilization $aspect $tap_area]
 if {abs($utilization - 0.54) > 0.005} {
     miss [format "start utilization %.3f, not 0.54" $utilization]
 }
@@ -83,30 +121,16 @@ proc near {a b} {
     expr {abs($a - $b) <= $::tolerance}
 }
 
-# The register files take the two western corners once the core holds both
-# with a halo between them and the cells reach 3,600 um2, else they stand
-# side by side in the south-west with a column of cells between them.
-set buffer_master [$db findMaster fakeregfile_128x64]
-set buffer_height [expr {[$buffer_master getHeight] / $dbu}]
-set buffer_boxes [lsort -real -index 1 [lmap inst $buffers {concat [microns [$inst getBBox]] [$inst getOrient] [$inst getName]}]]
-if {$cell_area >= 3600.0 && $core_height >= 2 * $buffer_height + 2.16} {
-    foreach box $buffer_boxes corner {south north} {
-        lassign $box llx lly urx ury orient name
-        set edge [expr {$corner eq "south" ? [near $lly $core_lly] : [near $ury $core_ury]}]
-        if {![near $llx $core_llx] || !$edge || $orient ne "MY"} {
-            miss "register file $name is not mirrored in the $corner-west corner ($llx $lly $orient)"
-        }
-    }
-} else {
-    set buffer_boxes [lsort -real -index 0 $buffer_boxes]
-    lassign [lindex $buffer_boxes 0] left_llx left_lly left_urx left_ury left_orient left_name
-    lassign [lindex $buffer_boxes 1] right_llx right_lly right_urx right_ury right_orient right_name
-    if {![near $left_llx $core_llx] || ![near $left_lly $core_lly] || $left_orient ne "MY"} {
-        miss "register file $left_name is not mirrored in the south-west corner"
-    }
-    if {![near $right_lly $core_lly] || $right_orient ne "R0" || $right_llx - $left_urx < 14.0} {
-        miss "register file $right_name does not face $left_name across a column"
-    }
+# The register files stand side by side in the south-west with a column of
+# cells between them.
+set buffer_boxes [lsort -real -index 0 [lmap inst $buffers {concat [microns [$inst getBBox]] [$inst getOrient] [$inst getName]}]]
+lassign [lindex $buffer_boxes 0] left_llx left_lly left_urx left_ury left_orient left_name
+lassign [lindex $buffer_boxes 1] right_llx right_lly right_urx right_ury right_orient right_name
+if {![near $left_llx $core_llx] || ![near $left_lly $core_lly] || $left_orient ne "MY"} {
+    miss "register file $left_name is not mirrored in the south-west corner"
+}
+if {![near $right_lly $core_lly] || $right_orient ne "R0" || $right_llx - $left_urx < 14.0} {
+    miss "register file $right_name does not face $left_name across a column"
 }
 lassign [concat [microns [[lindex $record 0] getBBox]] [[lindex $record 0] getOrient]] \
     record_llx record_lly record_urx record_ury record_orient

@@ -75,6 +75,22 @@ if {[llength $faults]} {
 set master [[dict get $groups 0] getMaster]
 set width [$master getWidth]
 set height [$master getHeight]
+
+# Fixed outlines of the top and the partition, as derived in the plan
+set fixed_die {472.446 250.290}
+set fixed_partition {137.322 69.930}
+set faults {}
+foreach value [list [expr {[$die xMax] - [$die xMin]}] [expr {[$die yMax] - [$die yMin]}]] want $fixed_die side {width height} {
+    if {[um $value] != [format %.3f $want]} {
+        lappend faults "die $side [um $value] um, not the fixed $want"
+    }
+}
+foreach value [list $width $height] want $fixed_partition side {width height} {
+    if {[um $value] != [format %.3f $want]} {
+        lappend faults "partition $side [um $value] um, not the fixed $want"
+    }
+}
+result outline $faults "die [join $fixed_die { x }] um, partition [join $fixed_partition { x }] um"
 foreach group [dict keys $groups] {
     set inst [dict get $groups $group]
     lassign [$inst getLocation] x y

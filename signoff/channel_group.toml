@@ -27,7 +27,7 @@ model = ["sim/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and again along the clock tree"
 
 # Port budgets, derived in the functional SDC from the top's registers
 [[timing.port]]
@@ -37,24 +37,24 @@ load_ff = 10
 
 [[timing.port]]
 name = "in_epoch"
-input_ns = [0.0, 0.200]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.800]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.850]
 
 [[timing.port]]
 name = "scan_*"

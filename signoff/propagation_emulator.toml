@@ -31,10 +31,10 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and again along the clock tree; scan_en, which only the scan flops' SE pins read besides the RTL's clock gates, is held off for the functional comparison, and test_mode stays free because its bypass of the reset synchronizers is RTL logic"
 
 # Port budgets beyond the locked ones: drivers and loads everywhere, the
 # scan mode, and the scan and reset pins
@@ -379,6 +379,20 @@ reason = "each reset pin reaches only the asynchronous clears of its three-stage
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["rst_core_n", "rst_reg_n"]
-to = ["u_core_reset.reset_logic_n", "u_register_port.u_reg_reset.reset_logic_n"]
-reason = "the register after each reset synchronizer takes the asserting edge, which arrives through the last stage's asynchronous clear, into its clock domain; the logic it resets stays in reset for at least 32 cycles of the shortest reset, so a capture that resolves late costs at most one cycle of it"
+from = ["rst_core_n"]
+to = ["u_core_reset.reset_logic_n"]
+reason = "the register after the core reset synchronizer takes the asserting edge, which arrives through the last stage's asynchronous clear, into clk_core; the 40 ns minimum core reset spans 32 clk_core cycles, so even when the capture resolves one cycle late the core logic and the group reset pipeline see at least 31 cycles of reset before the synchronizer's three release cycles, and every register they reset is cleared by one"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_register_port.u_reg_reset.reset_logic_n"]
+reason = "the register after the register reset synchronizer takes the asserting edge, which arrives through the last stage's asynchronous clear, into clk_reg; the 40 ns minimum register reset spans four clk_reg cycles, three when the capture resolves late, and the synchronizer adds three release cycles, so pending and ack_held, the only state the register reset clears on this side, see at least six cycles of a reset that clears them in one"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_register_port.u_reg_reset_core.reset_logic_n"]
+reason = "the register after the core-side register reset synchronizer takes the asserting edge into clk_core as the two above do; the 40 ns minimum register reset spans 32 clk_core cycles, so the core half of the handshake sees at least 31 cycles of reset plus three release cycles (about 42 ns), longer than the 24 ns in which the cleared request level passes the clk_reg flop and the three-stage request synchronizer"

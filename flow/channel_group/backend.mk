@@ -22,7 +22,7 @@ $(ROUTE_DIR)/%.odb $(FINAL_DIR)/%.odb: export LAYOUT_HOOKS := $(LAYOUT_HOOKS)
 
 # Clock tree, with timing and hold repair behind it
 
-$(ROUTE_DIR)/6_cts.sha: $(PLACE_DIR)/5_detail.odb $(GROUP_FLOW)/cts.tcl $(GROUP_FLOW)/clock_nets.tcl $(BACKEND_TIMING)
+$(ROUTE_DIR)/6_cts.sha: $(PLACE_DIR)/5_detail.odb $(GROUP_FLOW)/cts.tcl $(GROUP_FLOW)/clock_nets.tcl $(GROUP_FLOW)/scan_restitch.tcl $(BACKEND_TIMING)
 $(ROUTE_DIR)/6_cts.odb: $(ROUTE_DIR)/6_cts.sha
 	$(layout_stage)
 	@cat $(GROUP_REPORTS)/6_cts_summary.rpt

@@ -83,6 +83,26 @@ dict for {inst iterms} $macro_pins {
 global_connect
 detailed_placement
 
+# Scan chains along the tree
+# The two chains keep equal lengths, the first taking the western half of the
+# leaf order.
+source flow/channel_group/scan_restitch.tcl
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+lassign [restitch_order $flops 20.0] order leaf_count
+set length [expr {int(ceil([llength $order] / 2.0))}]
+set same_leaf 0
+set ends [restitch_ends {0 1}]
+foreach chain {0 1} {
+    set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    incr same_leaf [restitch_chain [dict get $ends $chain] $members {*sync*.stage1*}]
+}
+puts "cts: scan chains restitched over $leaf_count leaves, [llength $order] flops, $same_leaf hops within a leaf, [restitch_sweep] buffers left without loads removed"
+
 # Timing behind the tree
 # The constraints are read again with the tree built, so that the port
 # budgets count from the mean clock arrival at the registers.
@@ -115,10 +135,16 @@ estimate_parasitics -placement
 repair_design
 
 # Setup keeps 10 ps in hand for routing. Hold is repaired at the fast
-# corner, where it binds: the memories ask 50 ps of hold at their inputs, and
-# the scan paths go from flop to flop with no logic between.
+# corner, where it binds: the memories ask 55 ps of hold at their inputs (50
+# in their view, and 10% for a view that does not follow the corner). Hold
+# repair may use the kit's delay cells, which the repair cells leave out with
+# the other weak cells: at the fast corner each gives two to three times a
+# BUFx2's delay, so a miss takes fewer cells.
 repair_timing -setup -setup_margin 10
+set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -14,13 +14,30 @@ link_design $::env(DESIGN)
 source flow/channel_group/timing.tcl
 
 # Outline
-# The core is twice as wide as it is high and starts at 54% utilization by
-# the synthesized cells and the macros. It is cut to whole rows and sites,
+# The outline is fixed, so that synthesis can't move the pins, the top's slot
+# grid or its bump map. Its sizes are derived in the plan: a 2:1 core of
+# whole sites and rows at 54% starting utilization by the cells that enter
+# global placement (synthesized cells with their scan flops) and the macros,
 # with a margin of four rows to the die.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set row_height 0.270
+set site_width 0.054
+set sites 2503
+set rows 251
+set margin [expr {4 * $row_height}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set core_llx $margin
+set core_lly $margin
+set core_urx [expr {$margin + $core_width}]
+set core_ury [expr {$margin + $core_height}]
+
+# Start utilization, for the log
+# Each scan flop is one site wider than the plain flop it replaces.
 set cell_area 0.0
 set macro_area 0.0
+set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -29,55 +46,36 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
+    if {[string match DFFHQN* [$master getName]]} {
+        incr flops
+    }
 }
-set row_height 0.270
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / 0.54}]
-set rows [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set margin [expr {4 * $row_height}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set core_llx $margin
-set core_lly $margin
-set core_urx [expr {$margin + $core_width}]
-set core_ury [expr {$margin + $core_height}]
+set scan_area [expr {$flops * 0.27 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_urx + $margin}] [expr {$core_ury + $margin}]] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.3f x %.3f um, start utilization %.3f" \
+    $cell_area $scan_area $macro_area $core_width $core_height \
+    [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Macros
-# The two delay-buffer register files stand at the west edge, where the
-# samples come in, mirrored so that their pins face the logic. One goes to
-# each western corner once the core is high enough for both with a halo
-# between them, which takes about 3,600 um2 of cells. Below that they stand
-# side by side in the south-west, their pin edges facing across a shared
-# column. The record memory stands on the south edge beside the
-# configuration pins, which its pins face.
+# The two delay-buffer register files stand side by side in the south-west,
+# where the samples come in, their pin edges facing across a shared column of
+# cells. The record memory stands on the south edge beside the configuration
+# pins, which its pins face.
 set halo 2.16
 set column 16.2
 set buffers [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {get_full_name $cell}]]
 set record [get_full_name [lindex [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] 0]]
 set buffer_master [[ord::get_db] findMaster fakeregfile_128x64]
 set buffer_width [expr {[$buffer_master getWidth] / double($dbu)}]
-set buffer_height [expr {[$buffer_master getHeight] / double($dbu)}]
 
-if {$cell_area >= 3600.0 && $core_height >= 2 * $buffer_height + $halo} {
-    place_macro -macro_name [lindex $buffers 0] -orientation MY \
-        -location [list $core_llx [expr {$core_ury - $buffer_height}]]
-    place_macro -macro_name [lindex $buffers 1] -orientation MY \
-        -location [list $core_llx $core_lly]
-    set record_x [expr {$core_llx + $buffer_width + $column}]
-} else {
-    place_macro -macro_name [lindex $buffers 0] -orientation MY \
-        -location [list $core_llx $core_lly]
-    place_macro -macro_name [lindex $buffers 1] -orientation R0 \
-        -location [list [expr {$core_llx + $buffer_width + $column}] $core_lly]
-    set record_x [expr {$core_llx + 2 * ($buffer_width + $column)}]
-}
+place_macro -macro_name [lindex $buffers 0] -orientation MY \
+    -location [list $core_llx $core_lly]
+place_macro -macro_name [lindex $buffers 1] -orientation R0 \
+    -location [list [expr {$core_llx + $buffer_width + $column}] $core_lly]
+set record_x [expr {$core_llx + 2 * ($buffer_width + $column)}]
 set record_x [expr {max($record_x, $core_llx + 0.4 * $core_width)}]
 place_macro -macro_name $record -orientation R0 -location [list $record_x $core_lly]
 foreach inst [$block getInsts] {

@@ -25,13 +25,16 @@ set_global_routing_layer_adjustment M2-M6 0.25
 
 # Global route and repair
 # Overflow stops the stage: detailed routing starts only from a clean global
-# route.
+# route. Hold repair takes the delay cells, as after the tree.
 global_route -congestion_report_file $reports/7_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion.rpt
 estimate_parasitics -global_routing

@@ -8,8 +8,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Scan enable
 # The flow sets scan_en free, so that its net gets a buffer tree and the scan
-# paths are timed and repaired with the functional ones. Sign-off holds it by
-# case analysis in each mode.
+# paths are timed and repaired with the functional ones. Sign-off holds it off
+# in the functional mode and times it as an input in the shift mode.
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk_core 400 [get_ports scan_en]
 

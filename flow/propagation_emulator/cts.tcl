@@ -290,6 +290,34 @@ check_placement -verbose
 keep_net_layers M6-M7 [lmap net [clock_nets trunk] {$net getName}]
 keep_net_layers M2-M5 [lmap net [clock_nets leaf] {$net getName}]
 
+# Scan chains along the tree
+# The top's own chains, 16 on clk_core and 17 on clk_reg, take their flops
+# leaf by leaf, as in the partitions. A chain may not end on a
+# synchronizer's inner stage.
+source flow/channel_group/scan_restitch.tcl
+set chain_of [dict create]
+foreach {chain clock} {16 clk_core 17 clk_reg} {
+    foreach cell [all_registers -clock $clock -cells] {
+        dict set chain_of [string map {\\ {}} [get_full_name $cell]] $chain
+    }
+}
+set chain_flops [dict create 16 {} 17 {}]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $chain_of $name]} {
+        dict lappend chain_flops [dict get $chain_of $name] $inst
+    }
+}
+set ends [restitch_ends {16 17}]
+dict for {chain flops} $chain_flops {
+    lassign [restitch_order $flops 20.0] order leaf_count
+    set same_leaf [restitch_chain [dict get $ends $chain] $order {*sync*.stage1* *sync*.stage2*}]
+    puts "cts: scan chain $chain restitched over $leaf_count leaves, [llength $order] flops, $same_leaf hops within a leaf"
+}
+puts "cts: [restitch_sweep] buffers left without loads removed"
+global_connect
+detailed_placement
+
 # Timing behind the tree
 # The constraints are read again with the tree built, so that the port
 # budgets count from the mean clock arrival at the registers.
@@ -302,7 +330,10 @@ repair_design
 # each with its own derates. The repairs leave slew misses on the scan
 # enable tree, which is not timed, so repair_design follows them.
 repair_timing -setup -setup_margin 10
+set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
 repair_design
 detailed_placement
 check_placement -verbose

@@ -87,6 +87,15 @@ foreach lib [[ord::get_db] getLibs] {
 set die_width [step_up [expr {$grid_x + 2 * $column_pitch + $partition_width + [to_dbu $east_strip]}] [$site getWidth]]
 set die_height [step_up [expr {$grid_y + 2 * $row_pitch + $partition_height}] [$site getHeight]]
 
+# The outline is fixed, as derived in the plan from the partition's fixed
+# outline. A partition of another size stops the floorplan rather than move
+# the pins and the bump map.
+set fixed_die {472.446 250.290}
+if {[to_dbu [lindex $fixed_die 0]] != $die_width || [to_dbu [lindex $fixed_die 1]] != $die_height} {
+    error [format "floorplan: partition %.3f x %.3f um gives a die of %.3f x %.3f um, not the fixed %s" \
+        [to_um $partition_width] [to_um $partition_height] [to_um $die_width] [to_um $die_height] $fixed_die]
+}
+
 proc slot_box {column row} {
     global grid_x grid_y column_pitch row_pitch partition_width partition_height
     set x [expr {$grid_x + $column * $column_pitch}]

@@ -70,7 +70,7 @@ place-top: $(TOP_PLACE_DIR)/3_detail.odb
 
 # Clock trees, with timing and hold repair behind them
 
-$(TOP_ROUTE_DIR)/4_cts.sha: $(TOP_PLACE_DIR)/3_detail.odb $(TOP_FLOW)/cts.tcl $(TOP_BACKEND)
+$(TOP_ROUTE_DIR)/4_cts.sha: $(TOP_PLACE_DIR)/3_detail.odb $(TOP_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl $(TOP_BACKEND)
 $(TOP_ROUTE_DIR)/4_cts.odb: $(TOP_ROUTE_DIR)/4_cts.sha
 	$(layout_stage)
 	@cat $(TOP_REPORTS)/4_cts_summary.rpt $(TOP_REPORTS)/4_cts_clock_tree.rpt

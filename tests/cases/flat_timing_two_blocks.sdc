@@ -1,4 +1,4 @@
-# Constraints of the flat timing fixture (times in ps)
+# Constraints of the two-block flat timing case (times in ps)
 set_units -time ps -capacitance fF
 create_clock -name clk_core -period 1250 [get_ports clk_core]
 set_clock_uncertainty -setup 37.5 [get_clocks clk_core]

@@ -5,7 +5,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib.gz]
 read_liberty $lib_dir/fakeram_256x64.lib
-read_verilog tests/scripts/probe.v
+read_verilog tests/cases/constraint_probe.v
 link_design probe
 create_clock -name clk -period 1250 [get_ports clk]
 set_propagated_clock [all_clocks]

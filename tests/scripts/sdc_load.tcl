@@ -5,7 +5,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
 set level $::env(LEVEL)
-read_verilog tests/scripts/${level}_ports.v
+read_verilog tests/cases/${level}_ports.v
 link_design $level
 
 foreach mode {func shift} {

@@ -10,7 +10,7 @@ export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 export FIXTURE_DIR=$(mktemp -d)
 trap 'rm -rf "$FIXTURE_DIR"' EXIT
 
-if ! $router "$root/tests/scripts/top_floorplan_fixture.tcl" > "$FIXTURE_DIR/fixture.log" 2>&1; then
+if ! $router "$root/tests/cases/top_floorplan_faults.tcl" > "$FIXTURE_DIR/fixture.log" 2>&1; then
     cat "$FIXTURE_DIR/fixture.log"
     echo "0 passed, 1 failed"
     exit 1
@@ -34,13 +34,14 @@ expect() {
     fi
 }
 
-expect good 0 "8 passed, 0 failed"
-expect wide_channel 1 "FAIL channels: u_group1 to u_group2 14.144 um"
+expect good 0 "9 passed, 0 failed"
+expect wide_channel 1 "FAIL channels: u_group1 to u_group2 14.134 um"
 expect mirrored 1 "FAIL orientation: u_group5 is MX"
 expect swapped_slots 1 "FAIL slots:"
 expect cell_in_channel 1 "FAIL vertical_channels: u_hub_buffer"
 expect pin_side 1 "FAIL pin_sides: band_sample\[0\] on the south edge"
 expect signal_layer 1 "FAIL layers: routing layers reach level 8"
+expect wide_die 1 "FAIL outline: die width 472.500 um"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -12,7 +12,7 @@ export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-fixture=$root/tests/scripts/flat_timing_fixture.v
+fixture=$root/tests/cases/flat_timing_two_blocks.v
 sed 's/BUFx4_ASAP7_75t_L clock_buffer (.A(clk_core)/HB4xp67_ASAP7_75t_L clock_buffer (.A(clk_core)/' \
     "$fixture" > "$work/late_block.v"
 sed 's/u_group1 (.clk_core(clk_core)/u_group1 (.clk_core(1'"'"'b0)/' "$fixture" > "$work/stopped_block.v"
@@ -24,7 +24,7 @@ failed=0
 expect() {
     local name=$1 status=$2 line=$3 got
     env CORNER=$5 MODE=func TOP=flat_top PARTITION=flat_block TOP_NETLIST=$4 PARTITION_NETLIST=$4 \
-        TOP_SPEF= PARTITION_SPEF= TOP_TREE=built SDC="$root/tests/scripts/flat_timing_fixture.sdc" \
+        TOP_SPEF= PARTITION_SPEF= TOP_TREE=built SDC="$root/tests/cases/flat_timing_two_blocks.sdc" \
         REPORT="$work/$name.rpt" $timer "$root/scripts/flat_timing.tcl" > "$work/$name.log" 2>&1
     got=$?
     if [ "$got" -eq "$status" ] && grep -q "^flat_timing: $line" "$work/$name.log"; then

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-fixture=$root/tests/scripts/scan_shift_fixture.v
+fixture=$root/tests/cases/scan_three_chains.v
 liberty=()
 for group in SEQ INVBUF SIMPLE AO OA; do
     liberty+=(--liberty "${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM/asap7sc7p5t_${group}_*VT_TT_nldm_*.lib*")
