@@ -26,7 +26,7 @@ endif
 OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split \
 	check-floorplan check-top-floorplan check-clock-layers check-clock-slew \
 	check-top-clock-layers check-top-clock-slew
-OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split
+OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables
 
 # The own checks take the databases as they are: none is rebuilt for them.
 EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)/final.odb $(TOP_FINAL).odb
@@ -122,7 +122,7 @@ test-own-checks:
 	@failed=""; \
 	for test in $(OWN_TESTS); do \
 		echo "== $$test"; \
-		env PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE='$(SIMULATE)' TIMER='$(TIMER)' \
+		env PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE='$(SIMULATE)' TIMER='$(TIMER)' PNR='$(ROUTER)' \
 			$(PIN) bash tests/scripts/test_$$test.sh || failed="$$failed $$test"; \
 	done; \
 	echo "own check tests failed:$${failed:- none}"; \
