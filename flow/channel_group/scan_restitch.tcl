@@ -56,7 +56,10 @@ proc restitch_head {port} {
     }
 }
 
-# Input pin that takes the last flop's output towards a scan output
+# Input pin that takes the last flop's output towards a scan output. The walk
+# back from the port stops at the first buffer whose input net has other
+# loads: repair may share a buffer between the scan output and the last
+# flop's own fan-out, and that buffer must stay on the flop.
 proc restitch_tail {port} {
     set net [$port getNet]
     while {1} {
@@ -69,11 +72,13 @@ proc restitch_tail {port} {
             error "scan_restitch: [$port getName] is driven by [$inst getName], not a buffer"
         }
         set input [$inst findITerm A]
-        set source [restitch_driver [$input getNet]]
-        if {$source ne "NULL" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
+        set input_net [$input getNet]
+        set source [restitch_driver $input_net]
+        set loads [expr {[llength [$input_net getITerms]] - ($source eq "NULL" ? 0 : 1) + [llength [$input_net getBTerms]]}]
+        if {$source eq "NULL" || $loads > 1 || [string match SDFH* [[[$source getInst] getMaster] getName]]} {
             return $input
         }
-        set net [$input getNet]
+        set net $input_net
     }
 }
 
