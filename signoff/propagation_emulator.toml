@@ -388,11 +388,25 @@ scheme = "other"
 modes = ["func"]
 from = ["rst_reg_n"]
 to = ["u_register_port.u_reg_reset.reset_logic_n"]
-reason = "the register after the register reset synchronizer takes the asserting edge, which arrives through the last stage's asynchronous clear, into clk_reg; the 40 ns minimum register reset spans four clk_reg cycles, three when the capture resolves late, and the synchronizer adds three release cycles, so pending and ack_held, the only state the register reset clears on this side, see at least six cycles of a reset that clears them in one"
+reason = "the registers after the two register reset synchronizers take the asserting edge, which arrives through each last stage's asynchronous clear, into clk_reg and clk_core; the crossing check finds this crossing into the clk_reg register alone in this mode, and the shift entries list both. On clk_reg the 40 ns minimum register reset spans four cycles, three when the capture resolves late, and the synchronizer adds three release cycles, so pending and ack_held, the only state the register reset clears on that side, see at least six cycles of a reset that clears them in one. On clk_core it spans 32 cycles, so the core half of the handshake sees at least 31 cycles of reset plus three release cycles (about 42 ns), longer than the 24 ns in which the cleared request level passes the clk_reg flop and the three-stage request synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_core_reset.stage", "u_register_port.u_reg_reset.stage", "u_register_port.u_reg_reset_core.stage"]
+reason = "each reset pin reaches only the asynchronous clears of its three-stage reset synchronizers, whose outputs test_mode bypasses in this mode"
 
 [[crossing]]
 scheme = "other"
-modes = ["func"]
+modes = ["shift"]
+from = ["rst_core_n"]
+to = ["u_core_reset.reset_logic_n"]
+reason = "in shift mode test_mode takes the core reset pin past its synchronizer to the register behind it, and the tester holds both reset pins inactive through every load, unload and capture, as the scan shift simulation does, so no edge of the pin meets the clock in this mode"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
 from = ["rst_reg_n"]
-to = ["u_register_port.u_reg_reset_core.reset_logic_n"]
-reason = "the register after the core-side register reset synchronizer takes the asserting edge into clk_core as the two above do; the 40 ns minimum register reset spans 32 clk_core cycles, so the core half of the handshake sees at least 31 cycles of reset plus three release cycles (about 42 ns), longer than the 24 ns in which the cleared request level passes the clk_reg flop and the three-stage request synchronizer"
+to = ["u_register_port.u_reg_reset.reset_logic_n", "u_register_port.u_reg_reset_core.reset_logic_n"]
+reason = "in shift mode test_mode takes the register reset pin past its two synchronizers to the registers behind them, and the tester holds both reset pins inactive through every load, unload and capture, as the scan shift simulation does, so no edge of the pin meets a clock in this mode"
