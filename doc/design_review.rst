@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 again later by reading the plan alone. Each row below is a fault that was shown
 with a concrete failing case, the fix that the specification now carries, and
-the test or run that covers it. Rows R1 to R13 come from the first review and
-rows S1 to S5 from the second.
+the test or run that covers it. Rows R1 to R13 come from the first review,
+rows S1 to S5 from the second, and rows C1 to C9 from a read of the signed-off
+layouts and their scripts before the closure at fixed outlines.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +170,91 @@ rows S1 to S5 from the second.
        (saturating at 255) and replaces older taps with zero.
      - Testbench run ``groups`` restarts a group at a delay of 125 samples
        after an earlier run filled its buffer.
+   * - C1
+     - The partition's core was sized from the synthesized netlist, but stage
+       ``3_scan`` then makes all 4,359 flops one site wider, so global
+       placement started at 57.7% and not at the planned 54%; the floorplan
+       check passed because it measured the synthesized netlist too.
+     - medium
+     - The core is sized, and the check measures, by the cells that enter
+       global placement (the DEF of stage ``3_scan``), taps left out: 54.3%.
+     - ``make check-floorplan`` on the placed partition; ``make check-scripts``
+       fails a die one row taller and a turned record memory.
+   * - C2
+     - The floorplan recomputed the outline from synthesis on every run, so a
+       change to synthesis would move the pins, the top's slot grid and the
+       bump map; the signed-off partition was already one site narrower than
+       the documented core.
+     - medium
+     - Both outlines are fixed numbers derived in the design specification,
+       section "Floorplan": partition die 137.322 x 69.930 um, top die
+       472.446 x 250.290 um. The top's floorplan stops if the partition's
+       outline gives another die.
+     - Both floorplan checks compare with the fixed numbers and fail the
+       faulty cases in ``make check-scripts`` and ``test-own-checks``; the
+       sign-off goals on ``die_area_um2``.
+   * - C3
+     - Hold repair made up the whole size excess: about 2,680 hold buffers in
+       each partition, most on scan hops between two leaf buffers, and about
+       4,000 at the top, half of them from a 20 ps margin at global route.
+     - medium
+     - Chains are stitched again along the built clock tree, leaf by leaf;
+       hold repair may use the kit's delay cells; the top's margin at global
+       route is 10 ps. Hold cells fell to 971 and 1,369.
+     - Run record "Closure at the fixed outlines", with the hold cells by
+       class before and after (``scripts/hold_buffers.tcl``) and the scan hop
+       breakdown (``scripts/hold_breakdown.tcl``).
+   * - C4
+     - The macros' typical-only views got the further 10% on their delays
+       alone; their 50 ps setup and hold checks were used unchanged at SS and
+       FF, while the partition's hold WNS was +6.0 ps.
+     - medium
+     - The derate script scales the macros' setup and hold checks by the same
+       10% at every corner (hold 55 ps), and every figure through macro pins,
+       power and drop is marked as an estimate.
+     - ``make check-constraints`` prints the macro derates per corner; run
+       record "Closure at the fixed outlines".
+   * - C5
+     - The written reason for the resets' "other" crossing counted 32 cycles
+       of the shortest reset for all logic, but the 40 ns register reset is
+       four clk_reg cycles, three if the capture resolves late, and the
+       core-side register reset was not listed.
+     - low
+     - Each of the three registers behind a reset synchronizer has its own
+       crossing entry with its true cycle count and what it must clear; one
+       cycle clears every register the resets reach.
+     - The sign-off crossing check; testbench runs ``resets`` and
+       ``reset_sweep`` with every reset at 40 ns.
+   * - C6
+     - ``scan_en`` was held by case analysis in both modes, so no mode checked
+       that its tree reaches the SE pins of about 36,000 flops within a cycle.
+     - medium
+     - In ``shift`` it is an input on the shift clocks with the scan data's
+       budget; the flow gives it a buffer tree at each level.
+     - Sign-off slack in mode ``shift`` at both levels.
+   * - C7
+     - The top's ``[[inserted]]`` entry held ``test_mode`` at 0 with a reason
+       about scan flops alone, so equivalence never covered the RTL's bypass
+       of the reset synchronizers.
+     - low
+     - Only ``scan_en`` is held; ``test_mode`` is compared free.
+     - The top's sign-off ``equiv`` and ``rtl`` checks.
+   * - C8
+     - Partition mutant 13 survived on ``out_slot``, which no logic at the top
+       reads, so its flops served no function in any group.
+     - low
+     - The port and its register are removed at both levels (run record "RTL
+       freeze", change after freeze).
+     - The testbench and the sign-off bench, coverage and mutants checks at
+       both levels.
+   * - C9
+     - The partition's port budgets did not add up (65 + 100 + 30 ps leaves
+       the top 1,017.5 ps, not 800), and the configuration bus does not come
+       from registers next to the partition; the routed top used 607 ps of the
+       400 ps input budget.
+     - medium
+     - The budgets follow the routed top's own figures at SS (design
+       specification, section "Timing budget"), and the partition is laid out
+       against them.
+     - Whole sign-off of the partition with the new budgets; run record
+       "Closure at the fixed outlines" gives the top's figures.

@@ -39,6 +39,23 @@ timed on clk_reg. Scan chains 2g and 2g+1 run through group g, chain 16 through
 the top's clk_core flops and chain 17 through its clk_reg flops. Before scan
 insertion ``scan_out`` is driven low.
 
+The two reset pins are the exception. Each one gates its domain's outputs
+through the asynchronous clear of its reset synchronizer, so these outputs go
+low as soon as the pin falls, with no clock edge, and stay low until the
+synchronizer releases:
+
+============ ========================== ===============================================
+reset pin    outputs forced low at once released
+============ ========================== ===============================================
+rst_core_n   band_valid, band_sample    at the third clk_core edge after the pin rises
+rst_reg_n    reg_ack, reg_rdata         at the third clk_reg edge after the pin rises
+============ ========================== ===============================================
+
+Apart from this asynchronous fall every output, these four included, is
+launched from its clock. ``scan_out`` is not gated by either reset. In
+``test_mode`` the synchronizers are bypassed, so the gated outputs follow their
+reset pin both ways without a clock.
+
 Register port protocol
 ----------------------
 
@@ -52,15 +69,15 @@ The port uses a four-phase handshake on clk_reg:
 3. The host lowers ``reg_req``. The port then lowers ``reg_ack``.
 4. The host may raise ``reg_req`` again once ``reg_ack`` is low.
 
-An access takes about eight clk_reg cycles. ``reg_ack`` falls in the cycle in
-which ``rst_reg_n`` falls, and is low while the register reset lasts. A core
-reset reaches the register side through a three-stage synchronizer, so
-``reg_ack`` falls within four clk_reg cycles after ``rst_core_n`` falls and
-stays low until the core is out of reset again; it never changes outside the
-clk_reg timing. An access whose request is seen while the core is in reset is
-executed once after the core reset ends. An access that was executed before a
-core reset is not executed again; its acknowledge may be seen before the reset
-or after it ends.
+An access takes about eight clk_reg cycles. ``reg_ack`` and ``reg_rdata`` fall
+as soon as ``rst_reg_n`` falls, without waiting for a clk_reg edge, and are low
+while the register reset lasts. A core reset reaches the register side through
+a three-stage synchronizer, so ``reg_ack`` falls within four clk_reg cycles
+after ``rst_core_n`` falls and stays low until the core is out of reset again;
+it never changes outside the clk_reg timing. An access whose request is seen
+while the core is in reset is executed once after the core reset ends. An
+access that was executed before a core reset is not executed again; its
+acknowledge may be seen before the reset or after it ends.
 
 Address map
 -----------
@@ -148,7 +165,6 @@ west  in_slot        2     in        slot tag
 west  in_sample      24    in        I [23:12], Q [11:0]
 west  in_epoch       1     in        epoch strobe, with a slot-0 sample
 east  out_valid      1     out       output sample valid (group running)
-east  out_slot       2     out       slot of the output sample
 east  out_band       2     out       band of the channel (3 none)
 east  out_sample     32    out       I' [31:16], Q' [15:0]
 south clk_core       1     in        core clock

@@ -147,7 +147,7 @@ with coefficients scaled by six::
 The result is four times the interpolated 12-bit sample (21845 / 2^15 is 2/3 of
 the six-fold sum), which leaves a guard bit above the largest interpolated value.
 The cubic's overshoot is at most 1.25 for u < 1 and 1.63 off centre (u up to 2),
-so |y| stays below 13,400 and the final saturation never acts. Over every
+so \|y\| stays below 13,400 and the final saturation never acts. Over every
 window and position, c3 stays within 16,380 in magnitude and c2, c1, h2, h1 and
 h0 within 27,700, so 16-bit words hold every intermediate value.
 
@@ -185,8 +185,8 @@ Live channels and group output
 A channel becomes live when a record is applied to it at a strobe and stays live
 until its group stops. A channel that is not live outputs zero (its taps are
 zero, so its allpass state stays zero). The group's output for sample n of
-channel s carries ``out_slot`` = s, the channel's band and ``out_sample`` =
-{I', Q'}. The band is read from ``CHANNEL_BAND`` at the group's output
+channel s carries the channel's band and ``out_sample`` = {I', Q'}; the hub
+keeps its own slot counter, so the slot is not sent. The band is read from ``CHANNEL_BAND`` at the group's output
 register, so a write changes the band of every sample that leaves the group
 after the write has been acknowledged.
 
@@ -212,11 +212,11 @@ band output of instant m is presented at the east pins in cycle c + 25 + 4N
 impulse on channel sample m with an integer delay D appears in the band output of
 instant m + D. Counted per unit:
 
-==================================================================== ======
-segment                                                              cycles
-==================================================================== ======
-top pin register, spine mid stage, group input register             3
-delay buffer (address, macro read, read-data register)               3
+===================================================================== ======
+segment                                                               cycles
+===================================================================== ======
+top pin register, spine mid stage, group input register               3
+delay buffer (address, macro read, read-data register)                3
 Farrow interpolator                                                   6
 allpass sections                                                      4N
 carrier rotator                                                       4
@@ -224,7 +224,7 @@ group output register                                                 1
 hub masking and adder tree, accumulation, east stage, output register 5
 wait for slots 1 to 3 of the instant                                  3
 total with N = 2                                                      33
-==================================================================== ======
+===================================================================== ======
 
 The limit is 36 cycles with two sections, four more for each added section.
 
@@ -340,22 +340,39 @@ acknowledges a transfer while the logic behind it is in reset.
 Size
 ----
 
-Synthesis of one partition at 1.25 ns gives about 22,800 cells (4,361
-registers, 3,365 um2 of standard cells) and the three macros (1,264 um2).
-Scan, taps, the clock tree and repair bring the routed partition to about
-29,200 cells, of which 1,479 are taps. The top synthesizes to about 6,100 cells
-and routes at about 19,000, a quarter of them hold buffers. With
-``ALLPASS_SECTIONS`` = 2 the eight partitions and the top hold about
-8 x 27,700 + 19,000 = 240,000 placed cells without taps, 9% over the planned
-220,000, because hold repair adds about 2,700 buffers to each partition (most
-on scan paths) and 4,350 to the top.
+Cells are counted here, and in every run record, as the standard cells of a
+final layout that carry logic: gates, flops, clock and repair buffers and tie
+cells. Taps, fillers and the macros are left out.
 
-Each allpass section adds about 1,900 cells after synthesis. By the
-synthesized count three sections (about 24,700 cells) would bring the
-partition nearest its planned 26,000, and one section (about 25,800 placed
-cells) would bring the placed total nearest 220,000. The layouts and sign-off
-runs so far are all of two sections, the plan's value; moving to three is
-open.
+Synthesis of one partition at 1.25 ns gives about 22,900 cells (4,359
+registers, 3,389 um2 of standard cells) and the three macros (1,264 um2). The
+routed partition holds 27,486 cells and the routed top 16,074, so the eight
+partitions and the top hold 8 x 27,486 + 16,074 = 235,962 cells, 7% over the
+planned 220,000 (run "Closure at the fixed outlines"):
+
+============== ======== ======== ================================================
+level          planned  measured what layout adds to synthesis
+============== ======== ======== ================================================
+channel_group  26,000   27,486   3,272 setup repair buffers, 971 hold cells, 193
+                                 clock buffers
+top            12,000   16,074   6,850 repeaters on wires of up to 450 um, 1,369
+                                 hold cells, 247 clock buffers
+============== ======== ======== ================================================
+
+Until the closure review, hold repair put about 2,700 buffers into each
+partition and 4,000 into the top, most of them on scan hops between two leaf
+buffers and on paths padded by a 20 ps margin at the top's global route.
+Stitching the chains along the clock tree, the kit's delay cells and a
+margin chosen from the gap to sign-off took that to 971 and 1,369. What is
+left over the plan comes mostly from the top's repeaters, since the top's
+wires cross a die of 472 um at 800 MHz.
+
+``ALLPASS_SECTIONS`` stays at 2, the planned value, and the layouts and
+sign-off runs are all of two sections. Each section adds about 1,900 cells
+to a partition after synthesis and four cycles of latency. A third would take
+the design further from 220,000; one section would bring the total near it,
+but the count is the specification's planned figure and the overrun has the
+causes above, so the number of sections is not changed to fit it.
 
 Timing budget
 -------------
@@ -373,27 +390,60 @@ Multiplies take two stages, and macro read data is registered at once. The
 Farrow interpolator is the exception: its three Horner steps each fit one
 stage (a 16 x 17 multiply and an add) with 150 ps left before derates.
 
-The partition's ports are budgeted from the top's registers next to it: a
-65 ps clock to output, 50 ps of buffer and wire and 30 ps between the two trees
-give 145 ps, so ``in_epoch``, which selects the ramp and slot state in its own
-cycle, gets 200 ps and the inputs that feed registers at once get 400 ps. The
-outputs leave from registers and leave the top 800 ps to reach the hub or the
-register port.
+The partition's port budgets follow what the routed top needs at SS, counted
+from the mean clock arrival at the registers:
+
+=========================== ============== ================================
+ports                       budget         the top's own figure
+=========================== ============== ================================
+``in_valid/slot/sample``    650 ps in      607 ps, spine mid stage to group 7
+``cfg_*`` into the group    650 ps in      611 ps, register port to group 5
+``rst_n``                   450 ps in      416 ps
+``in_epoch``                250 ps in      the group's own strobe copy beside it
+``out_*``                   600 ps out     533 ps, group 2 to the hub
+``cfg_ack``, ``cfg_rdata``  850 ps out     804 ps, group 7 to the register port
+=========================== ============== ================================
+
+An input budget is the time the top takes after the mean arrival to bring the
+signal to the pin, and an output budget the time that the top needs behind the
+pin, its capture register's setup and the uncertainty included. The inputs
+feed registers at once, so the partition needs about 100 ps of what is left.
+``in_epoch`` selects the ramp and slot state in its own cycle, so the
+partition keeps most of the cycle for it. The figures are those of the top of
+run "Closure at the fixed outlines".
 
 Floorplan
 ---------
 
-The partition's core is set from the synthesized area at 54% utilization with
-an aspect of 2:1: (3,365 + 1,264) um2 / 0.54 = 8,572 um2, so the core is
-130.68 x 65.61 um and the die 132.84 x 67.77 um. The two 1R1W macros stacked at
-the west edge would need 67.2 um of height, which this core does not have, so
-they stand side by side in the south-west (mirrored so that their pin edges
-face each other across a 16.2 um column of delay-buffer logic). The record
-macro sits on the south edge next to the configuration pins. Samples enter on
-the west edge and leave on the east edge; clock, reset, configuration and scan
-pins are on the south edge. The partition routes on M1 to M6, with M1 and M2
-rails, M5 and M6 straps (M5 straps over the macros' M4 pins) and its supply
-pins on M6.
+The outline of each level is fixed, so that a change in synthesis moves
+neither the partition's pins, nor the top's slot grid and bump map. The
+partition's core is sized at 54% utilization with an aspect of 2:1, counting
+the cells that enter global placement and the macros. Those are the
+synthesized cells with every flop already swapped for its scan flop, which is
+one site (0.27 um) wider, 318 um2 for the 4,359 flops: 3,705 um2 of cells in
+all, with 1,264 um2 of macros. Taps are left out (1,515 of them, 44 um2).
+The core is then about 9,160 um2, or 2,503 sites by 251 rows:
+
+============== ===================== ================= ==========
+level          core (um)             die (um)          die (um2)
+============== ===================== ================= ==========
+channel_group  135.162 x 67.770      137.322 x 69.930  9,603
+top                                  472.446 x 250.290 118,246
+============== ===================== ================= ==========
+
+The partition's die adds four rows (1.08 um) all round. The floorplan starts
+the partition at 54.3% of its core (check_floorplan on the placed partition
+reads the DEF of the stage that enters global placement), and the floorplan
+check fails if the die, the core or that utilization move.
+
+The two 1R1W macros stacked at the west edge would need 67.2 um of height,
+so they stand side by side in the south-west (mirrored so that their pin
+edges face each other across a 16.2 um column of delay-buffer logic). The
+record macro sits on the south edge next to the configuration pins. Samples
+enter on the west edge and leave on the east edge; clock, reset,
+configuration and scan pins are on the south edge. The partition routes on M1
+to M6, with M1 and M2 rails, M5 and M6 straps (M5 straps over the macros' M4
+pins) and its supply pins on M6.
 
 The top is a 3 by 3 grid of partition-sized slots with the hub in the east slot
 of the middle row, so data flows from west to east only:
@@ -412,8 +462,12 @@ and 7 towards the hub, and the register port and reset synchronizers. The top's
 cells stand only in the strips, the hub and the two horizontal channels, which
 have rows, rails, straps and taps. The vertical channels are routing only,
 under hard placement blockages, because their 10 um rows would get no taps.
-With the partition's die of 132.84 x 67.77 um the top's die is
-458.73 x 244.08 um (aspect 1.88). Above M6 the top crosses a partition only on
+The top's die follows from the partition's: slot pitches of the partition
+plus a 10 um channel, rounded up to 0.192 um so that the partitions' pins stay
+on the top's tracks (147.456 um across and 80.064 um up), 20.16 um strips
+west and south, a 20 um strip east, and whole sites and rows. That gives
+472.446 x 250.290 um (aspect 1.89), with channels of 10.134 um both ways. The
+floorplan stops if the partition's outline gives another die. Above M6 the top crosses a partition only on
 M7, which is vertical, so east-west top wiring runs in the horizontal channels
 and strips. M8 and M9 carry a power mesh (1.6 um straps at 8 um) over the whole
 die, fed from a checkerboard array of bumps of both rails at a 40 um pitch
@@ -457,9 +511,18 @@ Test
 ----
 
 Every flop is a scan flop except those of the reset synchronizers. A partition
-has two chains of about 2,180 flops stitched by location, brought out through
-the top as chains 2g and 2g+1 of group g. The top has chain 16 for its
+has two chains of about 2,180 flops, brought out through the top as chains 2g
+and 2g+1 of group g. Chains are first stitched by location after global
+placement and stitched again along the clock tree once it is built: a chain
+takes the flops of one leaf buffer after another, so that almost every hop
+shares its whole clock path and needs no hold buffer. The top has chain 16 for its
 clk_core flops and chain 17 for its clk_reg flops, so no chain crosses a clock
 domain, and no chain ends on a synchronizer's first stage. Clock gates take
 ``scan_en`` as their test enable, and ``test_mode`` bypasses the reset
 synchronizers. In ``shift`` both clocks run at 10 ns.
+
+``scan_en`` is held at 0 in ``func``. In ``shift`` it is timed as an input on
+the shift clocks, with the scan data's budget (2 ns at the top pins, 4 ns at a
+partition's), so that its buffer tree reaches every SE pin within the shift
+cycle. The layout flow leaves it free with a 400 ps budget, which gives it a
+buffer tree at each level.

@@ -279,3 +279,23 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,204 and 2,209
      - 29,161 and 18,408
+   * - :doc:`closure_fixed_outlines`
+     - channel_group
+     - routed at the fixed outline, SIGNOFF PASS
+     - 40.5
+     - 0
+     - 7.2
+     - 0
+     - 0
+     - 4,093
+     - 27,486
+   * - :doc:`closure_fixed_outlines`
+     - propagation_emulator
+     - routed at the fixed outline, SIGNOFF PASS
+     - 124.2
+     - 0
+     - 3.6
+     - 0
+     - 0
+     - 2,017
+     - 16,074
