@@ -64,7 +64,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$register -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
 set_max_delay -ignore_clock_latency 9700 -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 9700 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# The clk_reg flops read scan_en only once they are scan flops, after the
+# floorplan, so the synthesized netlist has no such path to bound.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
+    set_max_delay -ignore_clock_latency 9700 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+}
 set_input_delay {*}$core -max 2000 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 2000 [get_ports $core_scan_out]

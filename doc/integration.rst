@@ -265,9 +265,11 @@ the macros as black boxes with their LEF pins.
 
 In short, the sign-off runs left these parts unchecked or sampled:
 
-* DRC ran on a sample of windows. Further draws with other seeds passed as
-  well (run record "Whole sign-off of both levels, fourth runs"), but how much
-  of the die they covered together is not known.
+* DRC ran on a sample of windows (36 of 98 in the partition, 250 of 1,248 at
+  the top, run record "Closure at the fixed outlines"). On the earlier
+  layouts further draws with other seeds passed as well (run record "Whole
+  sign-off of both levels, fourth runs"), but how much of the die the draws
+  cover together is not known.
 * LVS traced metal and vias to the cells' pins without extracting devices,
   since the kit has no LVS deck, and the top was traced to the partitions'
   pins only.
@@ -275,11 +277,12 @@ In short, the sign-off runs left these parts unchecked or sampled:
   points rest on random simulation. The scan chains are covered by the shift
   simulation instead.
 * The top was signed off with the partitions' Liberty views. Flat timing
-  through the whole hierarchy is the project's own check (run record "Whole
-  sign-off of both levels, third runs").
+  through the whole hierarchy is the project's own check (setup +64.4 ps and
+  hold +7.9 ps, run record "Closure at the fixed outlines").
 * The drop analysis is static. The kit has no antenna rules.
-* Some mutants survive the testbench, and run record "Surviving mutants" lists
-  them with the reason no port shows them.
+* Some mutants survive the testbench; run record "Closure at the fixed
+  outlines" lists them, and "Surviving mutants" gives the reason no port
+  shows them.
 
 Making the tables again
 -----------------------
