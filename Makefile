@@ -181,3 +181,4 @@ include flow/channel_group/views.mk
 include flow/channel_group/backend.mk
 include flow/propagation_emulator/top.mk
 include signoff.mk
+include handoff.mk

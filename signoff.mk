@@ -26,7 +26,8 @@ endif
 OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split \
 	check-floorplan check-top-floorplan check-clock-layers check-clock-slew \
 	check-top-clock-layers check-top-clock-slew
-OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables
+OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables \
+	handoff_compare handoff_readback
 
 # The own checks take the databases as they are: none is rebuilt for them.
 EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)/final.odb $(TOP_FINAL).odb

@@ -15,7 +15,8 @@ the kit libraries of its corner alone and reads a copy of the functional SDC
 without the ``set_driving_cell`` lines, which the session writes beside the
 view (``channel_group_slow.sdc`` and so on). The copy frees ``scan_en``, as the
 partition's flow does, so the scan inputs keep their checks and the top can
-time its shift paths into the partition. The derates of the corner stay in.
+time its shift paths into the partition. The session reads the corner's
+derates with the SDC, but the written arcs do not carry them (see below).
 
 Results
 -------
@@ -59,10 +60,11 @@ unbuffered net, and the check reads the slew there. A pulse-width check at the
 top fails on these views, so they serve synthesis and placement only. The
 routed views read 112 ps (slow) and 59 ps (fast).
 
-The views carry the partition's own derates, and the top derates the arcs of
-the instance again. Setup and hold checks are not derated twice, but the clock
-to output is, which costs the top about 10 ps at the slow corner with the
-placed views and about 35 ps with the routed ones.
+This record first said that the views carry the partition's own derates and
+that the top derates the clock to output a second time. That was wrong: the
+model writer leaves the derates out of the arcs, and the top derates the
+instance's arcs once, as the comparison of the models with the routed
+layouts in run record "Hand-off views" shows.
 
 The views were not compared with flat timing of the top, and the LEF was not
 checked for pin access by the router, since the top is not routed yet.

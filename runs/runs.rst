@@ -299,3 +299,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 2,017
      - 16,074
+   * - :doc:`handoff_views`
+     - both
+     - hand-off views built and read back; models within 6.4 ps of the routed layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

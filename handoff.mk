@@ -1,0 +1,306 @@
+# Hand-off views of both levels for the chip, from the final databases
+# Included by the root Makefile after signoff.mk.
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_FLOW := flow/handoff
+HANDOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+HANDOFF_LEVELS := $(GROUP) $(TOP_LEVEL)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+final_of = $(BUILD)/$(1)/final/final
+HANDOFF_FINAL := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call final_of,$(level)),.odb .def .v .spef .gds))
+HANDOFF_EXISTING := $(HANDOFF_FINAL) $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb
+HANDOFF_SUBMAKE = $(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory $(addprefix -o ,$(HANDOFF_EXISTING))
+
+# Parasitics of each corner: by default the sign-off command's extraction,
+# taken only while its DEF is the final one. HANDOFF_SPEF_FROM=flow takes the
+# final stage's own extraction instead, for a hand-off ahead of sign-off. The
+# two differed by up to 19 ps at the top's ports.
+HANDOFF_SPEF_FROM ?= signoff
+HANDOFF_SIGNOFF_REPORT = $(BUILD)/signoff/$(1)/report.json
+ifeq ($(HANDOFF_SPEF_FROM),flow)
+HANDOFF_SPEF_SOURCE = $(call final_of,$(1)).spef
+HANDOFF_SPEF_CHECK = true
+HANDOFF_SPEF_NOTE := copy of the extraction of the final stage
+else
+HANDOFF_SPEF_SOURCE = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+HANDOFF_SPEF_CHECK = python3 $(HANDOFF_FLOW)/manifest.py fresh --report $(call HANDOFF_SIGNOFF_REPORT,$(1)) \
+	--file $(call final_of,$(1)).def
+HANDOFF_SPEF_NOTE := copy of the sign-off extraction of the final DEF
+endif
+
+# Tolerance of the models against the routed layouts, in ps
+# A model's arc takes one derate for its whole delay: at SS the cells' 1.1235
+# on its wires too, at FF the data's 1.05 on its clock tree too. That moves
+# late figures by up to 8 ps. Early derates are one figure for cells and
+# wires, so early figures differ only by the tables' interpolation.
+HANDOFF_LATE_TOLERANCE ?= 10
+HANDOFF_EARLY_TOLERANCE ?= 2
+
+# Deliverables
+HANDOFF_GDS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/gds/$(level).gds)
+HANDOFF_DEF := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/def/$(level).def)
+HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/netlist/$(level).v $(HANDOFF_DIR)/netlist/$(level).logical.v)
+HANDOFF_LEF := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/lef/$(level).lef)
+HANDOFF_SPEF := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
+HANDOFF_LIBS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(level)_$(corner).lib))
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level).$(mode).sdc)) \
+	$(HANDOFF_DIR)/sdc/derate.tcl $(HANDOFF_DIR)/sdc/transition.tcl
+HANDOFF_CLOCK_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/reports/$(level)/clock_layers.rpt \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/reports/$(level)/clock_slew_$(mode)_$(corner).rpt)))
+HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_NETLISTS) $(HANDOFF_LEF) $(HANDOFF_SPEF) $(HANDOFF_LIBS) \
+	$(HANDOFF_SDC) $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_DIR)/reports/own_checks.rpt
+
+.PHONY: handoff handoff-views handoff-check handoff-readback handoff-compare test-handoff
+
+# The final stages and the GDS merges must have finished, and the databases
+# must not change while the views are written.
+handoff:
+	@mkdir -p $(HANDOFF_LOGS)
+	@for level in $(HANDOFF_LEVELS); do \
+		final=$(BUILD)/$$level/final; \
+		python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $$final/final.sha \
+			--output $$final/final.odb --output $$final/final.def --output $$final/final.v --output $$final/final.spef \
+			&& python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $$final/gds.sha --output $$final/final.gds \
+			--input $$final/final.odb || exit 1; \
+	done
+	python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $(BUILD)/$(TOP_LEVEL)/final/gds.sha \
+		--output $(call final_of,$(TOP_LEVEL)).gds --input $(call final_of,$(GROUP)).gds
+	@sha256sum $(sort $(HANDOFF_FINAL) $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call HANDOFF_SPEF_SOURCE,$(level),$(corner))))) > $(HANDOFF_LOGS)/databases.sha256
+	$(HANDOFF_SUBMAKE) handoff-views
+	@sha256sum --quiet -c $(HANDOFF_LOGS)/databases.sha256 \
+		|| { echo "handoff: the final databases changed during the hand-off; run it again"; exit 1; }
+
+# Made through handoff, which keeps make from rebuilding the final databases
+handoff-views: $(HANDOFF_DIR)/manifest.txt
+
+# Content of each level's final databases, rewritten only when it changes,
+# so that the views follow the databases without make rebuilding them
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF_LOGS)/$(level).final.sha: $(addprefix $(call final_of,$(level)),.odb .def .v .spef .gds)))
+final_stamp = $(HANDOFF_LOGS)/$(1).final.sha
+
+# Record of a file's sources and command for the manifest: the file in the
+# hand-off folder, its sources, its command
+define handoff_record
+	@mkdir -p $(dir $(HANDOFF_LOGS)/records/$(1))
+	@{ echo 'from: $(2)'; echo 'by: $(3)'; } > $(HANDOFF_LOGS)/records/$(1).txt
+endef
+
+# One session of the view script: VIEW, LEVEL, VIEW_ENV and LOG
+define handoff_view
+	@mkdir -p $(@D) $(dir $(LOG))
+	env PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$(VIEW) LEVEL=$(LEVEL) DATABASE=$(call final_of,$(LEVEL)).odb OUT=$@ \
+		$(VIEW_ENV) $(ROUTER) $(HANDOFF_FLOW)/views.tcl > $(LOG) 2>&1 || { tail -20 $(LOG); rm -f $@; exit 1; }
+	@grep "^views:" $(LOG) || true
+endef
+
+# Layouts and netlists as the final stages wrote them
+$(HANDOFF_DIR)/gds/%.gds: $(BUILD)/%/final/final.gds $(HANDOFF_LOGS)/%.final.sha
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_record,gds/$*.gds,$<,copy of the GDS merge of the final stage)
+
+$(HANDOFF_DIR)/def/%.def: $(BUILD)/%/final/final.def $(HANDOFF_LOGS)/%.final.sha
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_record,def/$*.def,$<,copy of the final DEF)
+
+$(HANDOFF_DIR)/netlist/%.v: $(BUILD)/%/final/final.v $(HANDOFF_LOGS)/%.final.sha
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_record,netlist/$*.v,$<,copy of the final netlist as routed with scan and with taps and fill)
+
+$(HANDOFF_DIR)/netlist/%.logical.v: $(BUILD)/%/final/final.odb $(HANDOFF_LOGS)/%.final.sha $(HANDOFF_FLOW)/views.tcl
+	$(handoff_view)
+	$(call handoff_record,netlist/$*.logical.v,$<,$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=netlist: final netlist without taps and fill)
+$(HANDOFF_DIR)/netlist/%.logical.v: VIEW := netlist
+$(HANDOFF_DIR)/netlist/%.logical.v: LEVEL = $*
+$(HANDOFF_DIR)/netlist/%.logical.v: LOG = $(HANDOFF_LOGS)/netlist/$*.logical.log
+
+$(HANDOFF_DIR)/lef/%.lef: $(BUILD)/%/final/final.odb $(HANDOFF_LOGS)/%.final.sha $(HANDOFF_FLOW)/views.tcl
+	$(handoff_view)
+	$(call handoff_record,lef/$*.lef,$<,$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=lef: write_abstract_lef -bloat_occupied_layers)
+$(HANDOFF_DIR)/lef/%.lef: VIEW := lef
+$(HANDOFF_DIR)/lef/%.lef: LEVEL = $*
+$(HANDOFF_DIR)/lef/%.lef: LOG = $(HANDOFF_LOGS)/lef/$*.log
+
+# Parasitics
+define handoff_spef
+$(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(call HANDOFF_SPEF_SOURCE,$(1),$(2)) $(call final_stamp,$(1)) $(HANDOFF_FLOW)/manifest.py \
+	$(if $(filter-out flow,$(HANDOFF_SPEF_FROM)),$(call HANDOFF_SIGNOFF_REPORT,$(1)))
+	@mkdir -p $$(@D)
+	@$(call HANDOFF_SPEF_CHECK,$(1))
+	cp $$< $$@
+	$$(call handoff_record,spef/$(1)_$(2).spef,$$<,$(HANDOFF_SPEF_NOTE) for $(2))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
+ifneq ($(HANDOFF_SPEF_FROM),flow)
+$(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_SIGNOFF_REPORT,$(level)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF_SOURCE,$(level),$(corner)))):
+	@echo "handoff: $@ is missing; run the sign-off first, or set HANDOFF_SPEF_FROM=flow"; exit 1
+endif
+
+# Timing models, one corner a session
+HANDOFF_TIMING := $(HANDOFF_FLOW)/views.tcl constraints/derate.tcl constraints/transition.tcl
+
+define handoff_lib
+$(HANDOFF_DIR)/lib/$(1)_$(2).lib: $(call final_of,$(1)).odb $(call final_stamp,$(1)) $(HANDOFF_DIR)/spef/$(1)_$(2).spef \
+	constraints/$(1).func.sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_$(2).lib)
+	$$(handoff_view)
+	$$(call handoff_record,lib/$(1)_$(2).lib,$$(filter-out $(HANDOFF_TIMING) %.sha,$$^),$$$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=lib CORNER=$(2): write_timing_model from constraints/$(1).func.sdc without set_driving_cell and with the test pins free)
+$(HANDOFF_DIR)/lib/$(1)_$(2).lib: VIEW := lib
+$(HANDOFF_DIR)/lib/$(1)_$(2).lib: LEVEL := $(1)
+$(HANDOFF_DIR)/lib/$(1)_$(2).lib: LOG := $(HANDOFF_LOGS)/lib/$(1)_$(2).log
+$(HANDOFF_DIR)/lib/$(1)_$(2).lib: VIEW_ENV := CORNER=$(2) SPEF=$(HANDOFF_DIR)/spef/$(1)_$(2).spef \
+	SDC_COPY=$(HANDOFF_LOGS)/lib/$(1)_$(2).sdc $(if $(filter $(TOP_LEVEL),$(1)),PARTITION_LIB=$(HANDOFF_DIR)/lib/$(GROUP)_$(2).lib)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(level),$(corner)))))
+
+# Constraints by level and mode, with their derate and slew scripts
+define handoff_sdc
+$(HANDOFF_DIR)/sdc/$(1).$(2).sdc: $(call final_of,$(1)).odb $(call final_stamp,$(1)) $(HANDOFF_DIR)/spef/$(1)_SS.spef \
+	constraints/$(1).$(2).sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_SS.lib)
+	$$(handoff_view)
+	$$(call handoff_record,sdc/$(1).$(2).sdc,$$(filter-out $(HANDOFF_TIMING) %.sha,$$^),$$$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=sdc MODE=$(2): write_sdc at SS with derates and slew limits left to the scripts)
+$(HANDOFF_DIR)/sdc/$(1).$(2).sdc: VIEW := sdc
+$(HANDOFF_DIR)/sdc/$(1).$(2).sdc: LEVEL := $(1)
+$(HANDOFF_DIR)/sdc/$(1).$(2).sdc: LOG := $(HANDOFF_LOGS)/sdc/$(1).$(2).log
+$(HANDOFF_DIR)/sdc/$(1).$(2).sdc: VIEW_ENV := CORNER=SS MODE=$(2) SPEF=$(HANDOFF_DIR)/spef/$(1)_SS.spef \
+	$(if $(filter $(TOP_LEVEL),$(1)),PARTITION_LIB=$(HANDOFF_DIR)/lib/$(GROUP)_SS.lib)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+$(HANDOFF_DIR)/sdc/%.tcl: constraints/%.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_record,sdc/$*.tcl,$<,copy)
+
+# Clock tree reports of the project's own checks, as they stand
+define handoff_report
+$(HANDOFF_DIR)/reports/$(1)/$(2): $(BUILD)/$(1)/reports/$(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_record,reports/$(1)/$(2),$$<,copy of the report of the own check)
+$(BUILD)/$(1)/reports/$(2):
+	@echo "handoff: $$@ is missing; run make own-checks first"; exit 1
+endef
+$(foreach report,$(HANDOFF_CLOCK_REPORTS),$(eval $(call handoff_report,$(word 1,$(subst /, ,$(patsubst $(HANDOFF_DIR)/reports/%,%,$(report)))),$(notdir $(report)))))
+
+# Summary of the project's own checks. The checks that keep no log of their
+# own run again here, on the databases as they stand.
+HANDOFF_RERUN_CHECKS := slvt-share ir-split check-floorplan check-top-floorplan
+$(HANDOFF_DIR)/reports/own_checks.rpt: $(HANDOFF_FLOW)/own_checks.py $(foreach level,$(HANDOFF_LEVELS),$(call final_stamp,$(level))) FORCE
+	@mkdir -p $(@D) $(HANDOFF_LOGS)/own_checks
+	@for check in $(HANDOFF_RERUN_CHECKS); do \
+		$(HANDOFF_SUBMAKE) $$check > $(HANDOFF_LOGS)/own_checks/$$check.log 2>&1; \
+		echo "exit $$?" >> $(HANDOFF_LOGS)/own_checks/$$check.log; \
+	done
+	python3 $(HANDOFF_FLOW)/own_checks.py --build $(BUILD) --logs $(HANDOFF_LOGS)/own_checks \
+		$(foreach level,$(HANDOFF_LEVELS),--final $(call final_of,$(level)).odb) --report $@
+	$(call handoff_record,reports/own_checks.rpt,$(BUILD)/checks and the reports of the own checks,python3 $(HANDOFF_FLOW)/own_checks.py)
+
+# Manifest
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_FLOW)/manifest.py
+	python3 $(HANDOFF_FLOW)/manifest.py write --folder $(HANDOFF_DIR) --records $(HANDOFF_LOGS)/records \
+		--tools "$(TOOL_VERSIONS)" --parasitics "$(HANDOFF_SPEF_NOTE)" \
+		$(foreach level,$(HANDOFF_LEVELS),--signoff $(call HANDOFF_SIGNOFF_REPORT,$(level))) \
+		$(foreach file,$(HANDOFF_FINAL),--database $(file)) $(foreach file,$(HANDOFF_FILES),--file $(file)) --out $@
+	@tail -1 $@
+
+# Read-back and comparison
+# Each check leaves its log in the check folder, and a stamp when it passes.
+
+handoff-check: handoff
+	$(HANDOFF_SUBMAKE) handoff-readback handoff-compare
+
+HANDOFF_READBACK := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECK_DIR)/gds_$(level).pass \
+	$(HANDOFF_CHECK_DIR)/layout_$(level).pass \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/timing_$(level)_$(corner)_func.pass) \
+	$(HANDOFF_CHECK_DIR)/timing_$(level)_SS_shift.pass)
+HANDOFF_COMPARE := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECK_DIR)/compare/$(level).pass)
+
+# The top's eight partitions, from their hand-off views
+handoff_blocks = $(if $(filter $(TOP_LEVEL),$(1)),$(2))
+
+handoff-readback: $(HANDOFF_READBACK)
+handoff-compare: $(HANDOFF_COMPARE)
+
+# A check's command, with the stamp as the target
+define handoff_checked
+	@mkdir -p $(@D)
+	$(1) > $(basename $@).log 2>&1 || { grep -h "FAIL\|rror" $(basename $@).log | tail -20; exit 1; }
+	@grep -h "^[a-z_]*: .*\(PASS\|:\)" $(basename $@).log | grep -v FAIL | tail -4
+	@touch $@
+endef
+
+$(HANDOFF_CHECK_DIR)/gds_%.pass: $(HANDOFF_DIR)/gds/%.gds $(HANDOFF_LEF) $(HANDOFF_FLOW)/gds_check.py
+	$(call handoff_checked,$(KLAYOUT) -zz -rd gds=$< -rd lef=$(HANDOFF_DIR)/lef/$*.lef -rd level=$* \
+		$(call handoff_blocks,$*,-rd block=$(GROUP) -rd block_lef=$(HANDOFF_DIR)/lef/$(GROUP).lef -rd instances=8) \
+		-r $(HANDOFF_FLOW)/gds_check.py)
+
+$(HANDOFF_CHECK_DIR)/layout_%.pass: $(HANDOFF_DIR)/def/%.def $(HANDOFF_LEF) $(HANDOFF_FLOW)/layout_check.tcl
+	$(call handoff_checked,env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$* DEF=$< LEF=$(HANDOFF_DIR)/lef/$*.lef \
+		BLOCKS="$(call handoff_blocks,$*,$(HANDOFF_DIR)/lef/$(GROUP).lef)" INSTANCES="$(call handoff_blocks,$*,$(GROUP):8)" \
+		$(ROUTER) $(HANDOFF_FLOW)/layout_check.tcl)
+
+# Each model and SPEF with the logical netlist and the functional constraints
+# at its corner, and the routed netlist with the shift constraints at SS
+define handoff_timing_check
+$(HANDOFF_CHECK_DIR)/timing_$(1)_$(2)_$(3).pass: $(HANDOFF_DIR)/netlist/$(1).$(4) $(HANDOFF_DIR)/lib/$(1)_$(2).lib \
+	$(call handoff_blocks,$(1),$(HANDOFF_DIR)/lib/$(GROUP)_$(2).lib) $(HANDOFF_DIR)/spef/$(1)_$(2).spef \
+	$(HANDOFF_DIR)/sdc/$(1).$(3).sdc $(HANDOFF_DIR)/sdc/derate.tcl $(HANDOFF_DIR)/sdc/transition.tcl $(HANDOFF_FLOW)/timing_check.tcl
+	$$(call handoff_checked,env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(2) NETLIST=$(HANDOFF_DIR)/netlist/$(1).$(4) \
+		MODEL=$(HANDOFF_DIR)/lib/$(1)_$(2).lib BLOCKS="$(call handoff_blocks,$(1),$(HANDOFF_DIR)/lib/$(GROUP)_$(2).lib)" \
+		SPEF=$(HANDOFF_DIR)/spef/$(1)_$(2).spef SDC=$(HANDOFF_DIR)/sdc/$(1).$(3).sdc SCRIPTS=$(HANDOFF_DIR)/sdc \
+		$(TIMER) $(HANDOFF_FLOW)/timing_check.tcl)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_timing_check,$(level),$(corner),func,logical.v))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_timing_check,$(level),SS,shift,v)))
+
+# Comparison
+# The routed side runs in the router, which wrote the models, and the model
+# side in the timer, as a chip reads it.
+HANDOFF_COMPARE_DIR := $(HANDOFF_CHECK_DIR)/compare
+
+$(HANDOFF_COMPARE_DIR)/%.sdc: $(HANDOFF_DIR)/sdc/%.func.sdc $(HANDOFF_FLOW)/compare.py
+	@mkdir -p $(@D)
+	python3 $(HANDOFF_FLOW)/compare.py sdc --sdc $< --out $@
+
+$(HANDOFF_COMPARE_DIR)/%_wrapper.v: $(HANDOFF_DIR)/netlist/%.logical.v $(HANDOFF_FLOW)/compare.py
+	@mkdir -p $(@D)
+	python3 $(HANDOFF_FLOW)/compare.py wrapper --netlist $< --level $* --out $@
+
+define handoff_compare_corner
+$(HANDOFF_COMPARE_DIR)/$(1)_$(2)_routed.tsv: $(HANDOFF_COMPARE_DIR)/$(1).sdc $(HANDOFF_DIR)/def/$(1).def \
+	$(HANDOFF_DIR)/spef/$(1)_$(2).spef $(HANDOFF_LIBS) $(HANDOFF_LEF) $(HANDOFF_SDC) $(HANDOFF_FLOW)/compare.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) SIDE=routed LEVEL=$(1) CORNER=$(2) SDC=$$< SCRIPTS=$(HANDOFF_DIR)/sdc FIGURES=$$@ \
+		LAYOUT=$(HANDOFF_DIR)/def/$(1).def SPEF=$(HANDOFF_DIR)/spef/$(1)_$(2).spef \
+		LEF="$(call handoff_blocks,$(1),$(HANDOFF_DIR)/lef/$(GROUP).lef)" \
+		LIBERTY="$(call handoff_blocks,$(1),$(HANDOFF_DIR)/lib/$(GROUP)_$(2).lib)" \
+		$(ROUTER) $(HANDOFF_FLOW)/compare.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+
+$(HANDOFF_COMPARE_DIR)/$(1)_$(2)_model.tsv: $(HANDOFF_COMPARE_DIR)/$(1).sdc $(HANDOFF_COMPARE_DIR)/$(1)_wrapper.v \
+	$(HANDOFF_DIR)/lib/$(1)_$(2).lib $(HANDOFF_SDC) $(HANDOFF_FLOW)/compare.tcl
+	env SIDE=model LEVEL=$(1) CORNER=$(2) SDC=$$< SCRIPTS=$(HANDOFF_DIR)/sdc FIGURES=$$@ \
+		MODEL=$(HANDOFF_DIR)/lib/$(1)_$(2).lib WRAPPER=$(HANDOFF_COMPARE_DIR)/$(1)_wrapper.v \
+		$(TIMER) $(HANDOFF_FLOW)/compare.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare_corner,$(level),$(corner)))))
+
+$(HANDOFF_COMPARE_DIR)/%.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE_DIR)/%_$(corner)_routed.tsv \
+	$(HANDOFF_COMPARE_DIR)/%_$(corner)_model.tsv) $(HANDOFF_FLOW)/compare.py
+	python3 $(HANDOFF_FLOW)/compare.py report --level $* --late-tolerance $(HANDOFF_LATE_TOLERANCE) \
+		--early-tolerance $(HANDOFF_EARLY_TOLERANCE) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+		--out $(basename $@).rpt $(filter %.tsv,$^)
+	@touch $@
+
+# Tests of the checks
+test-handoff:
+	env PLATFORM_DIR=$(PLATFORM_DIR) PNR='$(ROUTER)' TIMER='$(TIMER)' bash tests/scripts/test_handoff_compare.sh
+	env PLATFORM_DIR=$(PLATFORM_DIR) PNR='$(ROUTER)' TIMER='$(TIMER)' KLAYOUT='$(KLAYOUT)' \
+		bash tests/scripts/test_handoff_readback.sh
