@@ -428,7 +428,7 @@ The core is then about 9,160 um2, or 2,503 sites by 251 rows:
 level          core (um)             die (um)          die (um2)
 ============== ===================== ================= ==========
 channel_group  135.162 x 67.770      137.322 x 69.930  9,603
-top                                  472.446 x 250.290 118,246
+top                                  472.446 x 250.290 118,249
 ============== ===================== ================= ==========
 
 The partition's die adds four rows (1.08 um) all round. The floorplan starts

@@ -32,7 +32,7 @@ partition die area         8,999 um2            9,603 um2 (goal 9,500 to 9,700)
 start utilization, claimed 54.0% (synthesized)  54.3% (entry DEF)
 start utilization, real    57.7%                54.3%
 top die                    458.676 x 244.080 um 472.446 x 250.290 um
-top die area               111,954 um2          118,246 um2 (goal 117,000 to 120,000)
+top die area               111,954 um2          118,249 um2 (goal 117,000 to 120,000)
 channels                   10.06 and 10.18 um   10.134 um both ways
 ========================== ==================== ====================
 

@@ -19,7 +19,7 @@ figures below are those of the signed-off runs:
 level                core (um)        die (um)                 die (um2)
 ==================== ================ ======================== =========
 channel_group        135.162 x 67.770 137.322 x 69.930         9,603
-propagation_emulator                  472.446 x 250.290 (1.89) 118,246
+propagation_emulator                  472.446 x 250.290 (1.89) 118,249
 ==================== ================ ======================== =========
 
 At freeze the partition's core was 130.626 x 65.610 um (die 132.786 x

@@ -309,3 +309,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 
      - 
      - 
+   * - :doc:`release_1_0`
+     - both
+     - release layouts, SIGNOFF PASS under ``--release`` at both levels
+     - 40.5 and 124.2
+     - 0
+     - 7.2 and 3.6
+     - 0
+     - 0
+     - 4,093 and 2,017
+     - 27,486 and 16,074
