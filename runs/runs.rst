@@ -319,3 +319,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,093 and 2,017
      - 27,486 and 16,074
+   * - :doc:`make_signoff_release`
+     - both
+     - clean checkout of release 1.0 to GDS, SIGNOFF PASS at both levels, own scripts and hand-off passed
+     - 40.5 and 124.2
+     - 0
+     - 7.2 and 3.6
+     - 0
+     - 0
+     - 4,093 and 2,017
+     - 27,486 and 16,074
