@@ -6,7 +6,10 @@ again later by reading the plan alone. Each row below is a fault that was shown
 with a concrete failing case, the fix that the specification now carries, and
 the test or run that covers it. Rows R1 to R13 come from the first review,
 rows S1 to S5 from the second, and rows C1 to C9 from a read of the signed-off
-layouts and their scripts before the closure at fixed outlines.
+layouts and their scripts before the closure at fixed outlines. Rows E1 to E9
+come from a review of the release 1.1 change (the band saturation flags) and
+of its ECO plan, made against a draft of the RTL change before the patch was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +261,87 @@ layouts and their scripts before the closure at fixed outlines.
        against them.
      - Whole sign-off of the partition with the new budgets; run record
        "Closure at the fixed outlines" gives the top's figures.
+   * - E1
+     - The draft changed the RTL alone. The release testbench fails on ``ID``
+       (it expects 1 in bits 3:0), and its ``saturation`` run clips the band
+       sums without reading ``STATUS[18:16]``, so once ``ID`` is fixed a flag
+       that never sets would pass.
+     - high
+     - The ECO patch carries the model and the testbench with the flags and
+       ``ID`` = 2, and the ECO configuration has a fault entry for each of
+       four faults of the flag logic.
+     - Testbench run ``band_flags`` on the patched copy; the ECO
+       configuration's bench, coverage, mutants and faults checks.
+   * - E2
+     - The read and collision rules named the clk_core cycle in which an
+       access is executed, which the ports do not show. An access is executed
+       at the fourth or fifth clk_core edge after the clk_reg edge that takes
+       it, depending on how the request synchronizer resolves.
+     - medium
+     - The interface gives the outcome at the ports, with one cycle in which
+       either outcome is allowed (interface, "Where requests meet"). The
+       specification keeps the cycle-level rule.
+     - Testbench run ``band_flags``, whose collision case aligns the clearing
+       write with a saturated instant.
+   * - E3
+     - "A sum that reaches -131,072 exactly" did not say whether the sum or
+       the scaled sum is meant. acc = -524,288 and -524,289 both give -131,072
+       at the pins, and only the second is clipped.
+     - medium
+     - The condition is stated on ``acc >>> 2`` and on acc (design
+       specification, "Band sums"); the model computes the flag from acc.
+     - The model's flag against the RTL in testbench run ``band_flags``.
+   * - E4
+     - A netlist update from the plain new netlist turned all 1,605 scan flops
+       back into plain flops, removed 618 buffers of the scan_en tree and the
+       scan hops, tied ``scan_out[17:16]`` low and moved 1,114 flops.
+     - high
+     - The ECO's target netlist carries every release flop's routed master and
+       scan source and the scan outputs' chain ends. The ECO script stops if
+       the update removes a release cell or changes a scan flop's master or
+       its clock, scan or enable net, and it reads the constraints again
+       after the update.
+     - The ECO stage (0 release cells removed, 0 moved); the scan shift
+       simulation on the ECO'd top; the ECO configuration's frozen check.
+   * - E5
+     - Splicing the new flops by location alone can join an early-tree and a
+       late-tree flop, which costs hold cells on the hop at FF.
+     - medium
+     - Each new flop takes the clock leaf of its nearest release flop of the
+       band combiner (the east output registers aside) and is spliced in front
+       of a chain 16 flop on that same leaf.
+     - The ECO record's splice list; sign-off hold in ``func`` and ``shift``
+       on the ECO'd top.
+   * - E6
+     - The ECO must remove filler cells to place new cells, and a frozen
+       placement check that counts a removed start cell would fail on fill.
+     - medium
+     - Fill is removed and placed again by the ECO. The sign-off frozen check
+       does not count fill, so no exception is listed.
+     - The ECO configuration's frozen check (placement kept).
+   * - E7
+     - A core reset that falls one cycle before a clipped instant also lets
+       the flag be set at the end of that instant's cycle, without
+       ``band_valid``, a case the plan did not name.
+     - low
+     - The plan names both cycles. No read can see such a flag, since the
+       port executes no access from the cycle after the reset falls until the
+       hub's reset has cleared it.
+     - Testbench run ``band_flags`` (flags after a core reset in mid-traffic,
+       and the first read after it).
+   * - E8
+     - The text said ``band_valid`` where one bit is meant, and gave the
+       set-timing rule in both documents.
+     - low
+     - The specification says that the three bits are always equal and keeps
+       the cycle-level rule. The interface gives the port-level rule.
+     - Reading of the two documents.
+   * - E9
+     - The netlist update's own placement put the clipped-bit flops about
+       70 um west of the hub, away from the accumulator they read.
+     - low
+     - The ECO script places each new cell at the mean location of the cells
+       it connects, keeps the band combiner's new cells in the hub region, and
+       legalizes with every release cell locked.
+     - The ECO record's placement of the new cells; sign-off setup on the
+       ECO'd top.

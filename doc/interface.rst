@@ -92,15 +92,22 @@ Top registers (target 8)
 ====== ============ ===== =====================================================
 offset name         type  bits
 ====== ============ ===== =====================================================
-0x000  ID           ro    [31:8] 0x50454D, [7:4] ALLPASS_SECTIONS, [3:0] 1
+0x000  ID           ro    [31:8] 0x50454D, [7:4] ALLPASS_SECTIONS, [3:0] 2
+                          (1 before release 1.1)
 0x004  GROUP_RUN    rw    [7:0] requested run bit per group, applied at a strobe
 0x008  EPOCH        ro    [7:0] strobes counted since core reset, modulo 256
 0x00C  STATUS       rw1c  [0] strobe_misaligned (sticky); [15:8] running groups
-                          (read only)
+                          (read only); [18:16] band_saturated for L1, L2 and L5
+                          (sticky, from release 1.1)
 ====== ============ ===== =====================================================
 
 ``strobe_misaligned`` is set by a strobe that arrives a number of cycles after
 the previous strobe that is not a multiple of four.
+
+``band_saturated[b]`` (bit 16 + b) is set by a band sum of band b that
+saturates in I or Q (design specification, "Band sums"). Release 1.1 adds these
+bits and reads 2 in ``ID[3:0]``. The rest of the interface, latency and every
+output sample included, is that of release 1.0.
 
 Group registers (targets 0 to 7)
 
@@ -144,6 +151,24 @@ Rewriting a staged record
   in memory does not change it; the new contents are used only if the slot's
   flag is set again before the prefetch for that epoch, which happens only when
   nothing is staged.
+
+A STATUS access against a new event
+  A write clears only the bits written as one, so a write of zero leaves a
+  bit as it is. A clearing write executed in the same clk_core cycle as an
+  event that sets the bit (a misaligned strobe, or a saturated instant at the
+  east pins) leaves the bit set. At the ports this reads as follows for
+  ``band_saturated``. Let R be the clk_reg edge at which the port takes the
+  access, with the core out of reset. That is the first edge that samples
+  ``reg_req`` high, unless the previous access's done level is still on its
+  way back through the clk_reg synchronizer, which happens when a request
+  follows the previous acknowledge at once. The access is executed in the
+  clk_core cycle that starts at the fourth or the fifth clk_core rising edge
+  after R, depending on how the request synchronizer resolves. A read returns
+  one, and a clearing write clears the bit, for a saturated instant whose
+  ``band_valid`` cycle ends at or before the fourth edge. For an instant whose
+  ``band_valid`` cycle starts at or after the fifth edge, a read returns the
+  bit's earlier value and a clearing write leaves the bit set. For an instant
+  in the cycle between the two edges, either outcome is allowed.
 
 GROUP_RUN against a strobe
   The groups and the hub sample the run bits in the same clk_core cycle of each

@@ -203,6 +203,16 @@ all running groups whose channel's band is b over the four slots of an instant::
 ``band_valid[b]`` is high for one cycle in four, in the cycle that carries an
 instant, from the first instant after the first strobe that follows core reset.
 
+From release 1.1 the hub also flags clipping. ``band_saturated[b]`` is set by an
+instant of band b whose ``acc >>> 2`` lies outside -131,072 to 131,071 in I or
+in Q (acc below -524,288 or above 524,287) and which leaves the east pins with
+``band_valid`` high. The three bits of ``band_valid`` are always equal. The
+flag is set at the end of the cycle in which that instant is at the pins, and
+stays set until a write of one to its bit in ``STATUS`` or a core reset clears
+it. A clearing write executed in that same cycle leaves it set. The pins show
+the same value for acc = 524,287 and 524,288, but only the second sets the
+flag.
+
 Latency
 ~~~~~~~
 
@@ -526,3 +536,66 @@ the shift clocks, with the scan data's budget (2 ns at the top pins, 4 ns at a
 partition's), so that its buffer tree reaches every SE pin within the shift
 cycle. The layout flow leaves it free with a 400 ps budget, which gives it a
 buffer tree at each level.
+
+Release 1.1: band saturation flags
+----------------------------------
+
+Release 1.1 adds the ``band_saturated`` bits of ``STATUS`` and reads 2 in
+``ID[3:0]``. The partition is not touched. The change is made as an ECO on the
+routed release 1.0 top, as a late change reaches a block whose layout is signed
+off, and the release 1.0 sources and scripts stay as they are, so that the
+build still makes the release 1.0 databases.
+
+Logic
+~~~~~
+
+The east stage of the band combiner loads a clipped bit per band (I or Q
+saturated) together with the instant's samples. The flag of band b is set at
+the end of the cycle in which ``output_valid`` is high and the east stage holds
+a clipped instant of band b. The east stage holds each instant for four cycles,
+so in that cycle it still holds the instant that is at the pins. The flags take
+the hub's core reset, like the rest of the hub. The register port decodes the
+clear from a write to ``STATUS`` (``cfg_wdata[18:16]``, one cycle pulse in the
+cycle in which the write is executed) and reads the flags into ``STATUS``
+beside the running bits. The flags sit in the hub, so the read path from the
+flags to the register port's read data register and the clear path back are
+single-cycle clk_core paths across the die, as the running bits' path is in
+release 1.0. The change adds six flops, three for the clipped bits and three
+flags, and a few tens of gates.
+
+A core reset that falls in the cycle in which a clipped instant is at the pins,
+or in the cycle before, masks ``band_valid`` at once, while the flag can still
+be set at the end of that instant's cycle. Such a flag is never read: from the
+cycle after the reset falls, the register port executes no access, and the
+hub's reset clears the flag before the port executes one again.
+
+ECO
+~~~
+
+The change is a patch to the RTL, the model and the testbench, applied to a
+copy of the sources. The copy is synthesized with the release 1.0 synthesis
+script and compared with the release 1.0 netlist: registers added and removed,
+and the registers and outputs whose logic differs. The ECO script then works on
+the routed release 1.0 database:
+
+1. A target netlist is built from the new synthesized one, with the scan flops
+   and chains of the release layout (each flop takes its routed master and its
+   scan input's source). The six new flops become scan flops and are spliced
+   into chain 16 next to the hub flop whose location is nearest to the east
+   stage.
+2. The router's netlist update pairs registers, partitions and ports by name,
+   proves which nets of the routed design still carry the same signals, and
+   changes only what differs. Every other cell, the clock tree, the scan
+   chains and the repair buffers stay.
+3. New cells are placed beside the cells they connect (the mean location of
+   their pins' other cells) and legalized with every existing cell locked.
+4. The nets whose pins changed lose their wires and are routed again,
+   globally and then in detail, by incremental routing.
+5. Setup, hold and slew are repaired on the extracted layout, again with only
+   new and resized cells free to move, followed by fill and the final stage.
+
+The ECO has its own sign-off configuration, with the top's locked limits and a
+``[frozen]`` table that holds the ports, the pin shapes and their order, and
+the outline to the release 1.0 layout. The placement of the release cells is
+held too, with the cells that the ECO removes or moves listed. The goals bound
+the cells added, removed and moved and the nets routed again.
