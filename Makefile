@@ -181,4 +181,5 @@ include flow/channel_group/views.mk
 include flow/channel_group/backend.mk
 include flow/propagation_emulator/top.mk
 include signoff.mk
+include eco.mk
 include handoff.mk

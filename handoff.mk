@@ -10,7 +10,12 @@ HANDOFF_LEVELS := $(GROUP) $(TOP_LEVEL)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-final_of = $(BUILD)/$(1)/final/final
+# The shipping top is the release 1.1 ECO of the routed release 1.0 top.
+HANDOFF_TOP := $(TOP_LEVEL)_eco1
+level_dir = $(BUILD)/$(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_TOP),$(1))
+final_of = $(call level_dir,$(1))/final/final
+reports_of = $(call level_dir,$(1))/reports
+signoff_name = $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_TOP),$(1))
 HANDOFF_FINAL := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call final_of,$(level)),.odb .def .v .spef .gds))
 HANDOFF_EXISTING := $(HANDOFF_FINAL) $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb
 HANDOFF_SUBMAKE = $(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory $(addprefix -o ,$(HANDOFF_EXISTING))
@@ -20,13 +25,13 @@ HANDOFF_SUBMAKE = $(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory $(addprefi
 # final stage's own extraction instead, for a hand-off ahead of sign-off. The
 # two differed by up to 19 ps at the top's ports.
 HANDOFF_SPEF_FROM ?= signoff
-HANDOFF_SIGNOFF_REPORT = $(BUILD)/signoff/$(1)/report.json
+HANDOFF_SIGNOFF_REPORT = $(BUILD)/signoff/$(call signoff_name,$(1))/report.json
 ifeq ($(HANDOFF_SPEF_FROM),flow)
 HANDOFF_SPEF_SOURCE = $(call final_of,$(1)).spef
 HANDOFF_SPEF_CHECK = true
 HANDOFF_SPEF_NOTE := copy of the extraction of the final stage
 else
-HANDOFF_SPEF_SOURCE = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+HANDOFF_SPEF_SOURCE = $(BUILD)/signoff/$(call signoff_name,$(1))/parasitics/$(2).spef
 HANDOFF_SPEF_CHECK = python3 $(HANDOFF_FLOW)/manifest.py fresh --report $(call HANDOFF_SIGNOFF_REPORT,$(1)) \
 	--file $(call final_of,$(1)).def
 HANDOFF_SPEF_NOTE := copy of the sign-off extraction of the final DEF
@@ -60,14 +65,13 @@ HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_NETLISTS) $(HANDOFF_LEF
 # must not change while the views are written.
 handoff:
 	@mkdir -p $(HANDOFF_LOGS)
-	@for level in $(HANDOFF_LEVELS); do \
-		final=$(BUILD)/$$level/final; \
+	@for final in $(foreach level,$(HANDOFF_LEVELS),$(dir $(call final_of,$(level)))); do \
 		python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $$final/final.sha \
 			--output $$final/final.odb --output $$final/final.def --output $$final/final.v --output $$final/final.spef \
 			&& python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $$final/gds.sha --output $$final/final.gds \
 			--input $$final/final.odb || exit 1; \
 	done
-	python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $(BUILD)/$(TOP_LEVEL)/final/gds.sha \
+	python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $(dir $(call final_of,$(TOP_LEVEL)))gds.sha \
 		--output $(call final_of,$(TOP_LEVEL)).gds --input $(call final_of,$(GROUP)).gds
 	@sha256sum $(sort $(HANDOFF_FINAL) $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 		$(call HANDOFF_SPEF_SOURCE,$(level),$(corner))))) > $(HANDOFF_LOGS)/databases.sha256
@@ -99,29 +103,30 @@ define handoff_view
 endef
 
 # Layouts and netlists as the final stages wrote them
-$(HANDOFF_DIR)/gds/%.gds: $(BUILD)/%/final/final.gds $(HANDOFF_LOGS)/%.final.sha
+.SECONDEXPANSION:
+$(HANDOFF_DIR)/gds/%.gds: $$(call final_of,$$*).gds $(HANDOFF_LOGS)/%.final.sha
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call handoff_record,gds/$*.gds,$<,copy of the GDS merge of the final stage)
 
-$(HANDOFF_DIR)/def/%.def: $(BUILD)/%/final/final.def $(HANDOFF_LOGS)/%.final.sha
+$(HANDOFF_DIR)/def/%.def: $$(call final_of,$$*).def $(HANDOFF_LOGS)/%.final.sha
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call handoff_record,def/$*.def,$<,copy of the final DEF)
 
-$(HANDOFF_DIR)/netlist/%.v: $(BUILD)/%/final/final.v $(HANDOFF_LOGS)/%.final.sha
+$(HANDOFF_DIR)/netlist/%.v: $$(call final_of,$$*).v $(HANDOFF_LOGS)/%.final.sha
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call handoff_record,netlist/$*.v,$<,copy of the final netlist as routed with scan and with taps and fill)
 
-$(HANDOFF_DIR)/netlist/%.logical.v: $(BUILD)/%/final/final.odb $(HANDOFF_LOGS)/%.final.sha $(HANDOFF_FLOW)/views.tcl
+$(HANDOFF_DIR)/netlist/%.logical.v: $$(call final_of,$$*).odb $(HANDOFF_LOGS)/%.final.sha $(HANDOFF_FLOW)/views.tcl
 	$(handoff_view)
 	$(call handoff_record,netlist/$*.logical.v,$<,$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=netlist: final netlist without taps and fill)
 $(HANDOFF_DIR)/netlist/%.logical.v: VIEW := netlist
 $(HANDOFF_DIR)/netlist/%.logical.v: LEVEL = $*
 $(HANDOFF_DIR)/netlist/%.logical.v: LOG = $(HANDOFF_LOGS)/netlist/$*.logical.log
 
-$(HANDOFF_DIR)/lef/%.lef: $(BUILD)/%/final/final.odb $(HANDOFF_LOGS)/%.final.sha $(HANDOFF_FLOW)/views.tcl
+$(HANDOFF_DIR)/lef/%.lef: $$(call final_of,$$*).odb $(HANDOFF_LOGS)/%.final.sha $(HANDOFF_FLOW)/views.tcl
 	$(handoff_view)
 	$(call handoff_record,lef/$*.lef,$<,$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=lef: write_abstract_lef -bloat_occupied_layers)
 $(HANDOFF_DIR)/lef/%.lef: VIEW := lef
@@ -181,18 +186,18 @@ $(HANDOFF_DIR)/sdc/%.tcl: constraints/%.tcl
 
 # Clock tree reports of the project's own checks, as they stand
 define handoff_report
-$(HANDOFF_DIR)/reports/$(1)/$(2): $(BUILD)/$(1)/reports/$(2)
+$(HANDOFF_DIR)/reports/$(1)/$(2): $(call reports_of,$(1))/$(2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call handoff_record,reports/$(1)/$(2),$$<,copy of the report of the own check)
-$(BUILD)/$(1)/reports/$(2):
+$(call reports_of,$(1))/$(2):
 	@echo "handoff: $$@ is missing; run make own-checks first"; exit 1
 endef
 $(foreach report,$(HANDOFF_CLOCK_REPORTS),$(eval $(call handoff_report,$(word 1,$(subst /, ,$(patsubst $(HANDOFF_DIR)/reports/%,%,$(report)))),$(notdir $(report)))))
 
 # Summary of the project's own checks. The checks that keep no log of their
 # own run again here, on the databases as they stand.
-HANDOFF_RERUN_CHECKS := slvt-share ir-split check-floorplan check-top-floorplan
+HANDOFF_RERUN_CHECKS := slvt-share ir-split check-floorplan check-eco-floorplan
 $(HANDOFF_DIR)/reports/own_checks.rpt: $(HANDOFF_FLOW)/own_checks.py $(foreach level,$(HANDOFF_LEVELS),$(call final_stamp,$(level))) FORCE
 	@mkdir -p $(@D) $(HANDOFF_LOGS)/own_checks
 	@for check in $(HANDOFF_RERUN_CHECKS); do \
@@ -200,7 +205,8 @@ $(HANDOFF_DIR)/reports/own_checks.rpt: $(HANDOFF_FLOW)/own_checks.py $(foreach l
 		echo "exit $$?" >> $(HANDOFF_LOGS)/own_checks/$$check.log; \
 	done
 	python3 $(HANDOFF_FLOW)/own_checks.py --build $(BUILD) --logs $(HANDOFF_LOGS)/own_checks \
-		$(foreach level,$(HANDOFF_LEVELS),--final $(call final_of,$(level)).odb) --report $@
+		$(foreach level,$(HANDOFF_LEVELS),--final $(call final_of,$(level)).odb) --report $@ \
+		--top-reports $(call reports_of,$(TOP_LEVEL)) --top-prefix check-eco- $(addprefix --rerun ,$(HANDOFF_RERUN_CHECKS))
 	$(call handoff_record,reports/own_checks.rpt,$(BUILD)/checks and the reports of the own checks,python3 $(HANDOFF_FLOW)/own_checks.py)
 
 # Manifest

@@ -7,8 +7,10 @@ TIMER ?= $(PIN) sta -no_init -exit -threads $(THREADS)
 CELL_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,--liberty '$(LIB_DIR)/asap7sc7p5t_$(group)_*VT_TT_nldm_*.lib*')
 MACRO_MODELS := $(foreach macro,fakeram_256x64 fakeregfile_128x64,--model sim/$(macro).sv)
 
+# The shipping top is release 1.1, the ECO on the routed release 1.0 top.
 GROUP_FINAL := $(GROUP_DIR)/final/final
-TOP_FINAL := $(TOP_DIR)/final/final
+TOP_FINAL := $(BUILD)/$(TOP_LEVEL)_eco1/final/final
+TOP_SHIP := $(TOP_LEVEL)_eco1
 
 # The top's stage for the checks: final once it is routed, or place, the
 # placed top with wires estimated from the placement
@@ -24,13 +26,14 @@ TOP_CHECK_TREE := none
 endif
 
 OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split \
-	check-floorplan check-top-floorplan check-clock-layers check-clock-slew \
-	check-top-clock-layers check-top-clock-slew
+	check-floorplan check-eco-floorplan check-clock-layers check-clock-slew \
+	check-eco-clock-layers check-eco-clock-slew
 OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables \
-	handoff_compare handoff_readback
+	handoff_compare handoff_readback netlist_diff
 
 # The own checks take the databases as they are: none is rebuilt for them.
-EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)/final.odb $(TOP_FINAL).odb
+EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb \
+	$(TOP_FINAL).odb
 
 .PHONY: signoff own-checks test-own-checks $(filter-out check-%,$(OWN_CHECKS))
 .NOTPARALLEL: signoff own-checks
@@ -40,11 +43,14 @@ EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)
 # cores each; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+# Release 1.0 of both levels, then the release 1.1 ECO of the top
 signoff:
-	$(MAKE) -f $(ROOT_MAKEFILE) synth-group place-group final-group views-group synth-top place-top final-top
+	$(MAKE) -f $(ROOT_MAKEFILE) synth-group place-group final-group views-group synth-top place-top final-top eco-final
 	@status=0; \
 	$(SIGNOFF) run signoff/$(GROUP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP_SHIP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING)) eco-paths || status=1; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -71,7 +77,7 @@ scan-shift:
 
 reset-xcheck:
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck
-	python3 scripts/reset_xcheck.py --design designs/$(TOP_LEVEL).json --model sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
+	python3 scripts/reset_xcheck.py --design designs/$(TOP_SHIP).json --model sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
 		--work $(CHECKS_DIR)/reset_xcheck | tee $(CHECKS_DIR)/reset_xcheck/reset_xcheck.log
 scan-shift reset-xcheck: SHELL := /bin/bash -o pipefail
 scan-shift reset-xcheck: export SIMULATE := $(SIMULATE)
@@ -115,7 +121,7 @@ slvt-share:
 
 ir-split:
 	python3 scripts/ir_split.py --partition $(BUILD)/signoff/$(GROUP)/report.json \
-		--top $(BUILD)/signoff/$(TOP_LEVEL)/report.json
+		--top $(BUILD)/signoff/$(TOP_SHIP)/report.json
 
 # Each own check passes a good input and fails a faulty one
 

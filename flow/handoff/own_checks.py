@@ -70,8 +70,15 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--final", action="append", default=[])
     parser.add_argument("--report", required=True)
+    parser.add_argument("--top-reports", help="reports folder of the shipping top")
+    parser.add_argument("--top-prefix", default="check-top-", help="prefix of the top's clock checks")
+    parser.add_argument("--rerun", action="append", help="a check that the hand-off runs again")
     arguments = parser.parse_args()
     build = arguments.build
+    reports = {level: f"{build}/{level}/reports" for level in LEVELS}
+    if arguments.top_reports:
+        reports["propagation_emulator"] = arguments.top_reports
+    reruns = arguments.rerun or ["slvt-share", "ir-split", "check-floorplan", "check-top-floorplan"]
     newest = max(os.path.getmtime(path) for path in arguments.final)
 
     # (check, subject, file, reader, judged on the final layout)
@@ -86,14 +93,14 @@ def main():
             entries.append(("flat-timing", f"{mode} {corner}", f"{build}/checks/flat/{mode}_{corner}.log",
                             flat_timing, True))
     for level in LEVELS:
-        prefix = "check-" if level == "channel_group" else "check-top-"
-        entries.append((prefix + "clock-layers", level, f"{build}/{level}/reports/clock_layers.rpt",
+        prefix = "check-" if level == "channel_group" else arguments.top_prefix
+        entries.append((prefix + "clock-layers", level, f"{reports[level]}/clock_layers.rpt",
                         verdict_line, True))
         for mode in MODES:
             for corner in CORNERS:
                 entries.append((prefix + "clock-slew", f"{mode} {corner}",
-                                f"{build}/{level}/reports/clock_slew_{mode}_{corner}.rpt", verdict_line, True))
-    for check in ("slvt-share", "ir-split", "check-floorplan", "check-top-floorplan"):
+                                f"{reports[level]}/clock_slew_{mode}_{corner}.rpt", verdict_line, True))
+    for check in reruns:
         entries.append((check, "run by the hand-off", f"{arguments.logs}/{check}.log", rerun, False))
 
     rows = []
