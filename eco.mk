@@ -15,22 +15,28 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_FLOW := flow/eco
 ECO_START := $(TOP_FINAL_DIR)/final
-ECO_ORIGINALS := $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+ECO_ORIGINALS := $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/reset_xcheck/*.sv)
 # The files that the patch changes come from the copy, the others from rtl/.
 ECO_CHANGED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH))
 ECO_FILES := $(foreach file,$(TOP_FILES),$(if $(filter $(file),$(ECO_CHANGED)),$(ECO_SOURCE)/$(file),$(file)))
 
 .PHONY: eco-source eco-synth eco-diff eco-layout eco-final
 
-# Patched copy of the sources
+# Patched copy of the sources: RTL, model, testbench and the four-state reset
+# check's bench
 $(ECO_SOURCE)/inputs.sha: $(ECO_PATCH) $(ECO_ORIGINALS)
 $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
+	mkdir -p $(ECO_SOURCE)/tests
 	cp -r rtl model tb $(ECO_SOURCE)/
+	cp -r tests/reset_xcheck $(ECO_SOURCE)/tests/
 	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
 	@touch $@
 
 eco-source: $(ECO_SOURCE)/applied
+
+# The four-state reset check runs on the patched RTL with its patched bench.
+reset-xcheck: $(ECO_SOURCE)/applied
 
 # Synthesis of the patched RTL, with the release synthesis script
 $(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SOURCE)/applied $(ECO_FILES) $(CONSTRAINTS) tools/synth.tcl designs/$(TOP_LEVEL).json

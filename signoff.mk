@@ -77,7 +77,8 @@ scan-shift:
 
 reset-xcheck:
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck
-	python3 scripts/reset_xcheck.py --design designs/$(TOP_SHIP).json --model sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
+	python3 scripts/reset_xcheck.py --design designs/$(TOP_SHIP).json --bench $(ECO_SOURCE)/tests/reset_xcheck/reset_xcheck_tb.sv \
+		--model sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
 		--work $(CHECKS_DIR)/reset_xcheck | tee $(CHECKS_DIR)/reset_xcheck/reset_xcheck.log
 scan-shift reset-xcheck: SHELL := /bin/bash -o pipefail
 scan-shift reset-xcheck: export SIMULATE := $(SIMULATE)

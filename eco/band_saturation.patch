@@ -921,3 +921,35 @@ diff -ruN a/tb/propagation_emulator_tb.sv b/tb/propagation_emulator_tb.sv
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      wait_cycles(latency + 8);
+diff -ruN a/tests/reset_xcheck/reset_xcheck_tb.sv b/tests/reset_xcheck/reset_xcheck_tb.sv
+--- a/tests/reset_xcheck/reset_xcheck_tb.sv
++++ b/tests/reset_xcheck/reset_xcheck_tb.sv
+@@ -152,7 +152,7 @@
+ 
+     // Identity, then every group started at the next strobe
+     transfer(1'b0, 16'h8000, 32'd0, rdata);
+-    if (rdata !== 32'h50454D21) begin
++    if (rdata !== 32'h50454D22) begin
+       $display("reset_xcheck: ID reads %h", rdata);
+       failed++;
+     end
+@@ -163,6 +163,10 @@
+       $display("reset_xcheck: running groups read %h, not ff", rdata[15:8]);
+       failed++;
+     end
++    if (rdata[18:16] !== 3'b000) begin
++      $display("reset_xcheck: band saturation flags read %b, not 000", rdata[18:16]);
++      failed++;
++    end
+     transfer(1'b0, 16'h0010, 32'd0, rdata);
+     repeat (100) @(negedge clk_core);
+ 
+@@ -174,7 +178,7 @@
+                unknown[names[i]] ? "FAIL" : "known", unknown[names[i]], samples[names[i]]);
+     end
+     $display("reset_xcheck: %0d cycles of clk_core after the release", cycle - release_cycle);
+-    $display("reset_xcheck: %0d passed, %0d failed", names.size() + 2 - failed, failed);
++    $display("reset_xcheck: %0d passed, %0d failed", names.size() + 3 - failed, failed);
+     if (failed != 0) begin
+       $error("reset_xcheck: %0d checks fail", failed);
+     end

@@ -31,3 +31,20 @@ propagation_emulator,setup_slack_ns,0.124175
 propagation_emulator,synth_cells,7314
 propagation_emulator,timed_endpoints,9539
 propagation_emulator,wire_length_um,233028
+propagation_emulator_eco1,bench_allpass_sections,2
+propagation_emulator_eco1,bench_channel_rate_msps,200
+propagation_emulator_eco1,bench_latency_cycles,33
+propagation_emulator_eco1,cell_area_um2,2027.51
+propagation_emulator_eco1,core_area_um2,118249
+propagation_emulator_eco1,die_area_um2,118249
+propagation_emulator_eco1,excepted_endpoints,5821
+propagation_emulator_eco1,exceptions,21
+propagation_emulator_eco1,hold_slack_ns,0.003654
+propagation_emulator_eco1,latency_headroom_cycles,3
+propagation_emulator_eco1,max_delays_ns,18.575
+propagation_emulator_eco1,period_ns,1.25
+propagation_emulator_eco1,power_mw,197.358
+propagation_emulator_eco1,setup_slack_ns,0.124277
+propagation_emulator_eco1,synth_cells,7372
+propagation_emulator_eco1,timed_endpoints,9569
+propagation_emulator_eco1,wire_length_um,235608

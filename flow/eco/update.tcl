@@ -328,7 +328,10 @@ extract eco_routed
 set stream [open $reports/eco_timing_routed.rpt w]
 puts $stream [format "setup wns ps  %9.2f" [worst_slack -max]]
 puts $stream [format "hold wns ps   %9.2f" [worst_slack -min]]
+puts $stream [format "slew misses   %9d" [sta::max_slew_violation_count]]
 close $stream
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+    >> $reports/eco_timing_routed.rpt
 
 # Repair is confined to the ECO: release cells and the nets that the ECO
 # left alone are held, so only new cells can be resized and only the ECO's
