@@ -165,3 +165,12 @@ eco-paths: $(ECO_FINAL_DIR)/final.odb
 			|| { tail -5 $(ECO_REPORTS)/eco_paths_$$corner.log; exit 1; }; \
 		cat $(ECO_REPORTS)/eco_paths_$$corner.rpt; \
 	done
+
+# Picture of the ECO'd top around the hub and the register port, new cells
+# highlighted
+.PHONY: picture-eco
+picture-eco: $(ECO_FINAL_DIR)/final.odb
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(PARTITION_LEF) DEF=$(ECO_FINAL_DIR)/final.def \
+		ADDED=$(ECO_REPORTS)/eco_update.rpt PICTURE=runs/$(ECO_NAME).png $(PIN) openroad -gui -no_init -exit \
+		$(ECO_FLOW)/picture.tcl > $(ECO_REPORTS)/picture.log 2>&1 || { tail -20 $(ECO_REPORTS)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_REPORTS)/picture.log

@@ -329,3 +329,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,093 and 2,017
      - 27,486 and 16,074
+   * - :doc:`release_1_1_eco`
+     - propagation_emulator, release 1.1 ECO
+     - ECO on the routed release 1.0 top to GDS, SIGNOFF PASS
+     - 124.3
+     - 0
+     - 3.7
+     - incremental route, none reported
+     - 0
+     - 2,027.5
+     - 16,171
