@@ -270,8 +270,10 @@ written.
      - The ECO patch carries the model and the testbench with the flags and
        ``ID`` = 2, and the ECO configuration has a fault entry for each of
        four faults of the flag logic.
-     - Testbench run ``band_flags`` on the patched copy; the ECO
-       configuration's bench, coverage, mutants and faults checks.
+     - Testbench runs ``band_flags`` and ``band_timing`` on the patched copy;
+       the ECO configuration's bench, coverage, mutants and faults checks
+       (run record "Release 1.1: band saturation flags as an ECO on the
+       routed top").
    * - E2
      - The read and collision rules named the clk_core cycle in which an
        access is executed, which the ports do not show. An access is executed
@@ -281,8 +283,9 @@ written.
      - The interface gives the outcome at the ports, with one cycle in which
        either outcome is allowed (interface, "Where requests meet"). The
        specification keeps the cycle-level rule.
-     - Testbench run ``band_flags``, whose collision case aligns the clearing
-       write with a saturated instant.
+     - Testbench run ``band_timing``: reads and clears timed from the port,
+       four cycles before, in and after the cycle of a saturated instant,
+       and the fault in which the clear wins.
    * - E3
      - "A sum that reaches -131,072 exactly" did not say whether the sum or
        the scaled sum is meant. acc = -524,288 and -524,289 both give -131,072
@@ -290,7 +293,9 @@ written.
      - medium
      - The condition is stated on ``acc >>> 2`` and on acc (design
        specification, "Band sums"); the model computes the flag from acc.
-     - The model's flag against the RTL in testbench run ``band_flags``.
+     - Testbench run ``band_flags``: L1 held on 131,071 and -131,072 sets
+       nothing, one step over sets the flag, and the model takes the flag
+       from acc.
    * - E4
      - A netlist update from the plain new netlist turned all 1,605 scan flops
        back into plain flops, removed 618 buffers of the scan_en tree and the
@@ -327,8 +332,9 @@ written.
      - The plan names both cycles. No read can see such a flag, since the
        port executes no access from the cycle after the reset falls until the
        hub's reset has cleared it.
-     - Testbench run ``band_flags`` (flags after a core reset in mid-traffic,
-       and the first read after it).
+     - Testbench run ``band_timing`` (a core reset while L1 saturates, the
+       flags read after it, and a new saturated instant that sets them
+       again).
    * - E8
      - The text said ``band_valid`` where one bit is meant, and gave the
        set-timing rule in both documents.
