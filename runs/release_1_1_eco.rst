@@ -8,7 +8,7 @@ release 1.0 top (DEF sha256 183634f4f6d7). The partition is not touched, and
 ``make`` still builds the release 1.0 databases byte for byte: the first ECO
 build also rebuilt both release levels, whose final DEFs came out as
 d8e6dd3f5125 and 183634f4f6d7 again. The figures below come from the ECO
-layout of commit 92c87c9 (DEF sha256 b3df6e6bccc0) and its whole sign-off run
+layout of commit 4f651fd (DEF sha256 b3df6e6bccc0) and its whole sign-off run
 with ``--record``.
 
 Netlist difference
@@ -66,7 +66,7 @@ among them, met the hub's region.
 
 The ECO'd top between the register port (left, in the channel above group 1)
 and the hub (dark, top right), with the 97 added cells in green (``make
-picture-eco`` on the layout of commit 92c87c9): the new gates at the register
+picture-eco`` on the layout of commit 4f651fd): the new gates at the register
 port and at the hub's west edge and east stage, and the repair buffers of the
 clear and read nets along the channel and the south strip.
 
