@@ -339,3 +339,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 2,027.5
      - 16,171
+   * - :doc:`make_signoff_release_1_1`
+     - both, release 1.1
+     - clean checkout of release 1.1 to GDS with the ECO, SIGNOFF PASS for all three configurations, own scripts and hand-off passed
+     - 40.5 and 124.3
+     - 0
+     - 7.2 and 3.7
+     - 0
+     - 0
+     - 4,093 and 2,027.5
+     - 27,486 and 16,171

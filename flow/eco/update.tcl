@@ -1,11 +1,12 @@
 # Functional ECO on the routed top
 # The routed database takes on the target netlist, which is the new synthesis
 # with the routed scan chains. New flops become scan flops, spliced into
-# chain 16 in front of their nearest clk_core flop. New cells are placed at
-# the mean location of the cells they connect and legalized with every other
-# cell locked. The nets whose pins changed are routed again incrementally,
-# then the layout is extracted, repaired for setup, hold and slew with the
-# same locking, and routed again where the repair changed it.
+# chain 16 in front of the nearest clk_core flop on their clock leaf. New
+# cells are placed at the mean location of the cells they connect and
+# legalized with every other cell locked. The nets whose pins changed are
+# routed again incrementally, then the layout is extracted, repaired for
+# setup, hold and slew on the ECO's own cells and nets, and routed again where
+# the repair changed it.
 
 read_db $::env(STAGE_IN).odb
 set ::clock_tree_built 1
