@@ -179,5 +179,4 @@ What failed on the way
 Not checked here: the macros' typical-only views make power, drop and paths
 through macro pins estimates, as in release 1.0. DRC ran on the same sample
 of windows as release 1.0. The sign-off draw of mutants did not reach the
-new logic; 21 single changes to it were run through the testbench in the
-simulator outside sign-off while the bench was written, and all were caught.
+new logic, which the four faults of the configuration cover instead.
