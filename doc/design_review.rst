@@ -9,7 +9,10 @@ rows S1 to S5 from the second, and rows C1 to C9 from a read of the signed-off
 layouts and their scripts before the closure at fixed outlines. Rows E1 to E9
 come from a review of the release 1.1 change (the band saturation flags) and
 of its ECO plan, made against a draft of the RTL change before the patch was
-written.
+written. Rows L1 to L9 come from a review of the release 1.2 recovery plan
+(section "Power and area recovery in the partition, release 1.2" of the
+documents) against the requirements, made before the first layout of the
+recovered partition.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +354,106 @@ written.
        legalizes with every release cell locked.
      - The ECO record's placement of the new cells; sign-off setup on the
        ECO'd top.
+   * - L1
+     - The release 1.1 top holds at FF by 3.7 ps on the path from
+       ``scan_in[1]`` into ``u_group0/scan_in[1]``, whose hold requirement in
+       the partition's fast view is 76.5 ps, by 23.7 ps into ``in_sample``
+       and by 44.7 ps from ``out_sample`` into the hub. The partition's own
+       timing takes its inputs at the mean clock arrival, so it does not
+       bound these arcs, and a partition placed again moves its tree, chain
+       heads and port hold cells. A shift of 4 ps against the top fails it.
+     - high
+     - The 1.2 views are compared pin by pin with those of release 1.0 at
+       every corner, the top is timed flat with the 1.2 partition in every
+       slot, and the 1.2 top has a sign-off configuration of its own, with a
+       frozen check against the release 1.1 layout. A miss at the top is
+       mended by a scripted ECO on the routed 1.1 top.
+     - View comparison (``scripts/compare_views.py``) of release 1.0 against
+       release 1.2; flat timing in both modes at SS, TT and FF; hold at FF in
+       the 1.2 top's sign-off run.
+   * - L2
+     - A gate sized by arrival alone fails the 60 ps clock transition. The
+       RTL's gate (ICGx1, RVT) into one 25 fF macro clock pin gives a 357 ps
+       edge at SS, the ICGx4DC that matches the release buffer at FF an 85 ps
+       edge, and ICGx5 72 ps. Sign-off's clock check reads the register clock
+       pins alone, so a macro clock pin over the limit passes it.
+     - high
+     - The gate is the 8x LVT cell (45 ps into the pin at SS), placed beside
+       the macro, and its earlier arrival of some 6 ps is accepted, since the
+       write inputs gain hold and keep about 1 ns of setup.
+     - The clock transition script on the 1.2 final layout, every tree pin
+       in both modes at SS, TT and FF; sign-off hold at the macro pins.
+   * - L3
+     - The read clocks stay ungated, so each register file keeps its release
+       buffer and its write gate is a second load on the feed. Both register
+       files hang on one BUFx16f that also drives 20 leaf buffers. The 8x
+       gate's clock pin takes 5.7 fF against 2.3 fF of a BUFx24, so that net
+       gains 11.4 fF, where 9 fF once put six leaf inputs at 62.7 ps.
+     - medium
+     - The tree stage counts the gates' clock pins when it sizes each feed's
+       driver and takes a stronger one where an edge comes within 10% of the
+       limit. The plan says that the gate stands beside the buffer.
+     - Tree stage log and summary; the clock transition script at SS; sign-off
+       clock skew and port skew.
+   * - L4
+     - The macro views charge 1.345 pJ on every edge of each clock pin, with
+       no condition on the enables. Each register file draws 2.1 mW on its
+       write clock while it writes on 24.3% of the cycles, and the record
+       memory 2.15 mW while it is accessed on 0.16%. So the 5.3 mW that P1
+       saves is what the typical-only views charge for idle edges, and alone
+       it meets the 21.5 mW goal.
+     - medium
+     - The plan and the run record give the macro saving as an estimate on
+       the views, with view energy, fixed adders and cell power in rows of
+       their own, before and after. The cell power gets a goal of its own.
+     - Sign-off power of the 1.2 configuration with its goals; the breakdown
+       tables of the run record "Release 1.2: partition power recovery".
+   * - L5
+     - Recovery after the last hold repair may swap hold cells. An HB4xp67
+       (37.6 ps at FF) swapped to a BUFx2 (12.8 ps) loses 25 ps on a path
+       that held by 7.2 ps at FF in release 1.0.
+     - medium
+     - Hold and delay cells are held unchanged during recovery, and hold is
+       repaired at the fast corner after it with the same 5 ps margin.
+     - Global route summary; sign-off hold at FF in ``func`` and ``shift``.
+   * - L6
+     - A new gate's enable stuck at 1 changes only the macro's clock pin,
+       which the models ignore without their enable, so no port of the
+       testbench sees it. Control mutants stand at 15 of 20, against a floor
+       of 70%, and two such survivors in a draw of 22 give 68%.
+     - medium
+     - Each memory wrapper asserts that its gated clock rises only in cycles
+       with its enable, scan aside. The design is not changed for the
+       mutants.
+     - Faults ``lp_write_gate_open`` and ``lp_record_gate_open`` of the 1.2
+       configuration, caught by the assertions; sign-off mutants of the 1.2
+       configuration.
+   * - L7
+     - The 83 ps of setup at placement that P3 cited was taken with the
+       early pass's repeaters already in and with ideal clocks. After the
+       tree the slack was 32.4 ps. Nothing showed that the repeaters go, or
+       that the repairs after the tree do with fewer cells.
+     - medium
+     - The placement without the early repair is run and judged after the
+       tree and at global route in repeaters, hold cells and setup, against
+       release 1.0, before the recovery of P4 is added.
+     - Stage summaries of the tree and the global route; the table of the run
+       record "Release 1.2: partition power recovery".
+   * - L8
+     - The plan named none of the project's own checks, all of which read
+       the release 1.0 partition, and the unchanged function at the ports
+       rests on the testbench alone, since equivalence compares the 1.2
+       netlist with the 1.2 RTL.
+     - medium
+     - Every own check runs on the 1.2 partition and on the top with it, and
+       the memory wrappers of the two releases are compared at their ports.
+     - ``make own-checks-lp1``; the lockstep comparison of the wrappers
+       (``scripts/compare_wrappers.py``).
+   * - L9
+     - The 26,000-cell target named a figure that counts the synthesized
+       netlist (22,933 in release 1.0), and the table's rows added to 27,489
+       with the macros in them.
+     - low
+     - The target is placed cells (taps, fillers and macros left out), a goal
+       of the 1.2 configuration, and the macros are counted apart.
+     - Sign-off goal on ``placed_cells``.
