@@ -183,3 +183,4 @@ include flow/propagation_emulator/top.mk
 include signoff.mk
 include eco.mk
 include handoff.mk
+include recovery.mk
