@@ -120,8 +120,10 @@ slvt-share:
 
 # Static drop of the levels against their shares
 
+GROUP_SIGNOFF ?= $(GROUP)
+
 ir-split:
-	python3 scripts/ir_split.py --partition $(BUILD)/signoff/$(GROUP)/report.json \
+	python3 scripts/ir_split.py --partition $(BUILD)/signoff/$(GROUP_SIGNOFF)/report.json \
 		--top $(BUILD)/signoff/$(TOP_SHIP)/report.json
 
 # Each own check passes a good input and fails a faulty one
