@@ -290,3 +290,10 @@ check-lp-top-clock-slew: $(LP_TOP_FINAL_DIR)/final.odb $(LP_VIEW_FILES)
 			$(ROUTER) scripts/clock_slew.tcl > $(LP_REPORTS_TOP)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
 		tail -1 $(LP_REPORTS_TOP)/clock_slew_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
+
+# Picture of the routed recovered partition
+.PHONY: picture-lp
+picture-lp: $(LP_FINAL_DIR)/final.odb
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LP_FINAL_DIR)/final.def \
+		PICTURE=runs/$(LP_NAME).png $(PIN) openroad -no_init -exit $(LP_FLOW)/picture.tcl > $(LP_REPORTS)/picture.log 2>&1 \
+		|| { tail -20 $(LP_REPORTS)/picture.log; exit 1; }

@@ -43,12 +43,32 @@ foreach inst [$block getInsts] {
 }
 set hold_cells [get_cells $hold_names]
 set_dont_touch $hold_cells
+
+# The top was built against the release 1.0 port timing of the partition, so
+# the cells between the ports and their registers stay as repair made them.
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ne "clk_core"} {
+        lappend data_inputs $port
+    }
+}
+set port_names {}
+foreach cell [concat [get_fanout -from $data_inputs -flat -only_cells] \
+        [get_fanin -to [get_ports -filter "direction == output"] -flat -only_cells]] {
+    if {[get_full_name $cell] ne ""} {
+        lappend port_names [get_full_name $cell]
+    }
+}
+set port_cells [get_cells [lsort -unique $port_names]]
+set_dont_touch $port_cells
+puts "route: [llength $port_cells] cells between ports and registers held through recovery"
 unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
 set_dont_use [get_lib_cells {*/SDF*_R */ICG*_R */DFF*_R */DHL*_R */DLL*_R */*x1p*_R */*xp*_R}]
 set_power_activity -global -activity 0.2 -duty 0.5
 repair_timing -recover_power 100 -setup_margin 10
 set_dont_use [get_lib_cells */*_ASAP7_75t_R]
 unset_dont_touch $hold_cells
+unset_dont_touch $port_cells
 
 # Repair
 # Overflow stops the stage: detailed routing starts only from a clean global
