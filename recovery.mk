@@ -234,12 +234,13 @@ check-release12-config: $(BUILD)/signoff/$(LP_NAME)/report.json scripts/release1
 # databases directly.
 LP_REPORTS_TOP := $(LP_TOP_DIR)/reports
 LP_OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split check-lp-floorplan \
-	check-lp-clock-layers check-lp-clock-slew check-lp-top-floorplan check-lp-top-clock-layers check-lp-top-clock-slew
+	check-lp-clock-layers check-lp-clock-slew check-lp-top-floorplan check-lp-top-clock-layers check-lp-top-clock-slew \
+	compare-wrappers test-compare-views
 LP_CHECK_VARIABLES := GROUP_FINAL=$(LP_FINAL_DIR)/final TOP_FINAL=$(LP_TOP_FINAL_DIR)/final TOP_SHIP=$(LP_TOP_NAME) \
 	GROUP_SIGNOFF=$(LP_NAME) CHECKS_DIR=$(BUILD)/checks/lp1
-LP_EXISTING := $(LP_PLACE_DIR)/5_detail.odb $(LP_FINAL_DIR)/final.odb $(LP_TOP_COPIES)
+LP_EXISTING := $(LP_PLACE_DIR)/5_detail.odb $(LP_FINAL_DIR)/final.odb $(LP_TOP_COPIES) $(GROUP_VIEW_FILES) $(LP_VIEW_FILES)
 
-.PHONY: own-checks-lp1 check-lp-floorplan check-lp-clock-layers check-lp-clock-slew \
+.PHONY: own-checks-lp1 compare-wrappers compare-views test-compare-views check-lp-floorplan check-lp-clock-layers check-lp-clock-slew \
 	check-lp-top-floorplan check-lp-top-clock-layers check-lp-top-clock-slew
 
 own-checks-lp1:
@@ -253,6 +254,26 @@ own-checks-lp1:
 	[ -z "$$failed" ]
 
 reset-xcheck: $(LP_SOURCE)/applied
+
+# The memory wrappers of releases 1.0 and 1.2 in lockstep on random inputs
+compare-wrappers: $(LP_SOURCE)/applied
+	@mkdir -p $(CHECKS_DIR)/wrappers
+	env SIMULATE='$(SIMULATE)' $(PIN) python3 scripts/compare_wrappers.py --before rtl --after $(LP_SOURCE)/rtl \
+		--models sim --bench tests/wrappers/compare_wrappers_tb.sv --work $(CHECKS_DIR)/wrappers/build \
+		| tee $(CHECKS_DIR)/wrappers/compare_wrappers.log
+compare-wrappers: SHELL := /bin/bash -o pipefail
+
+# Pin-by-pin comparison of the partition's timing views of releases 1.0 and
+# 1.2, a report for the run record: the top's sign-off and flat timing judge
+# what the moves cost. Its test reads the release 1.0 views, so it runs here
+# and not among the tests of the own checks.
+compare-views: $(GROUP_VIEW_FILES) $(LP_VIEW_FILES)
+	python3 scripts/compare_views.py --before $(GROUP_VIEWS_DIR) --after $(LP_VIEWS_DIR) --corners $(GROUP_VIEW_CORNERS) \
+		--limit-ps 2.0 --report $(LP_REPORTS)/views_compare.tsv > $(LP_REPORTS)/views_compare.rpt; \
+		status=$$?; tail -4 $(LP_REPORTS)/views_compare.rpt; [ $$status -le 1 ]
+
+test-compare-views: $(GROUP_VIEW_FILES)
+	env VIEWS=$(GROUP_VIEWS_DIR) bash tests/scripts/test_compare_views.sh
 
 check-lp-floorplan: SCRIPT := scripts/check_floorplan.tcl
 check-lp-floorplan: PLACED := $(LP_PLACE_DIR)/5_detail.odb

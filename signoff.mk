@@ -28,7 +28,7 @@ endif
 OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split \
 	check-floorplan check-eco-floorplan check-clock-layers check-clock-slew \
 	check-eco-clock-layers check-eco-clock-slew
-OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables \
+OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables power_breakdown compare_wrappers \
 	handoff_compare handoff_readback netlist_diff
 
 # The own checks take the databases as they are: none is rebuilt for them.
@@ -43,15 +43,23 @@ EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)
 # cores each; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-# Release 1.0 of both levels, then the release 1.1 ECO of the top
+# Release 1.0 of both levels, the release 1.1 ECO of the top, then the
+# release 1.2 partition and the top with it. The 1.2 top's configuration
+# takes the partition's power from the partition's run, so the committed
+# file is compared with what that run gives before the top is signed off.
 signoff:
-	$(MAKE) -f $(ROOT_MAKEFILE) synth-group place-group final-group views-group synth-top place-top final-top eco-final
+	$(MAKE) -f $(ROOT_MAKEFILE) synth-group place-group final-group views-group synth-top place-top final-top eco-final \
+		lp-final lp-views lp-top
 	@status=0; \
 	$(SIGNOFF) run signoff/$(GROUP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP_SHIP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(LP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-release12-config || status=1; \
+	$(SIGNOFF) run signoff/$(LP_TOP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING)) eco-paths || status=1; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks || status=1; \
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks-lp1 || status=1; \
 	exit $$status
 
 own-checks:
