@@ -10,14 +10,22 @@ HANDOFF_LEVELS := $(GROUP) $(TOP_LEVEL)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# The shipping top is the release 1.1 ECO of the routed release 1.0 top.
-HANDOFF_TOP := $(TOP_LEVEL)_eco1
-level_dir = $(BUILD)/$(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_TOP),$(1))
+# The shipping design is release 1.2: the recovered partition in all eight
+# slots of the release 1.1 top, whose layout is unchanged.
+HANDOFF_RELEASE := 1.2
+HANDOFF_PARTITION := $(GROUP)_lp1
+HANDOFF_TOP := $(TOP_LEVEL)_lp1
+signoff_name = $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_TOP),$(HANDOFF_PARTITION))
+level_dir = $(BUILD)/$(call signoff_name,$(1))
 final_of = $(call level_dir,$(1))/final/final
 reports_of = $(call level_dir,$(1))/reports
-signoff_name = $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_TOP),$(1))
 HANDOFF_FINAL := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call final_of,$(level)),.odb .def .v .spef .gds))
-HANDOFF_EXISTING := $(HANDOFF_FINAL) $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb
+
+# Abstract of the shipping partition, against which the top's database is
+# checked before its views are written
+HANDOFF_PARTITION_LEF := $(BUILD)/$(HANDOFF_PARTITION)/views/$(GROUP).lef
+HANDOFF_EXISTING := $(HANDOFF_FINAL) $(HANDOFF_PARTITION_LEF) $(BUILD)/$(HANDOFF_PARTITION)/place/5_detail.odb \
+	$(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb
 HANDOFF_SUBMAKE = $(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory $(addprefix -o ,$(HANDOFF_EXISTING))
 
 # Parasitics of each corner: by default the sign-off command's extraction,
@@ -61,8 +69,9 @@ HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_NETLISTS) $(HANDOFF_LEF
 
 .PHONY: handoff handoff-views handoff-check handoff-readback handoff-compare test-handoff
 
-# The final stages and the GDS merges must have finished, and the databases
-# must not change while the views are written.
+# The final stages and the GDS merges must have finished, the top's copies
+# must be the release 1.1 files that its stamp holds, and the databases must
+# not change while the views are written.
 handoff:
 	@mkdir -p $(HANDOFF_LOGS)
 	@for final in $(foreach level,$(HANDOFF_LEVELS),$(dir $(call final_of,$(level)))); do \
@@ -72,7 +81,9 @@ handoff:
 			--input $$final/final.odb || exit 1; \
 	done
 	python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $(dir $(call final_of,$(TOP_LEVEL)))gds.sha \
-		--output $(call final_of,$(TOP_LEVEL)).gds --input $(call final_of,$(GROUP)).gds
+		--output $(call final_of,$(TOP_LEVEL)).gds --input $(call final_of,$(GROUP)).gds --input $(HANDOFF_PARTITION_LEF)
+	python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $(dir $(call final_of,$(TOP_LEVEL)))final.sha \
+		--output $(call final_of,$(TOP_LEVEL)).odb $(foreach suffix,.odb .def .v .spef,--input $(call final_of,$(TOP_LEVEL))$(suffix))
 	@sha256sum $(sort $(HANDOFF_FINAL) $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 		$(call HANDOFF_SPEF_SOURCE,$(level),$(corner))))) > $(HANDOFF_LOGS)/databases.sha256
 	$(HANDOFF_SUBMAKE) handoff-views
@@ -94,10 +105,12 @@ define handoff_record
 	@{ echo 'from: $(2)'; echo 'by: $(3)'; } > $(HANDOFF_LOGS)/records/$(1).txt
 endef
 
-# One session of the view script: VIEW, LEVEL, VIEW_ENV and LOG
+# One session of the view script: VIEW, LEVEL, VIEW_ENV and LOG. The top's
+# sessions also check its database against the shipping partition's abstract.
 define handoff_view
 	@mkdir -p $(@D) $(dir $(LOG))
 	env PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$(VIEW) LEVEL=$(LEVEL) DATABASE=$(call final_of,$(LEVEL)).odb OUT=$@ \
+		$(if $(filter $(TOP_LEVEL),$(LEVEL)),PARTITION_LEF=$(HANDOFF_PARTITION_LEF)) \
 		$(VIEW_ENV) $(ROUTER) $(HANDOFF_FLOW)/views.tcl > $(LOG) 2>&1 || { tail -20 $(LOG); rm -f $@; exit 1; }
 	@grep "^views:" $(LOG) || true
 endef
@@ -133,6 +146,8 @@ $(HANDOFF_DIR)/lef/%.lef: VIEW := lef
 $(HANDOFF_DIR)/lef/%.lef: LEVEL = $*
 $(HANDOFF_DIR)/lef/%.lef: LOG = $(HANDOFF_LOGS)/lef/$*.log
 
+$(HANDOFF_DIR)/lef/$(TOP_LEVEL).lef $(HANDOFF_DIR)/netlist/$(TOP_LEVEL).logical.v: $(HANDOFF_PARTITION_LEF)
+
 # Parasitics
 define handoff_spef
 $(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(call HANDOFF_SPEF_SOURCE,$(1),$(2)) $(call final_stamp,$(1)) $(HANDOFF_FLOW)/manifest.py \
@@ -154,9 +169,9 @@ HANDOFF_TIMING := $(HANDOFF_FLOW)/views.tcl constraints/derate.tcl constraints/t
 
 define handoff_lib
 $(HANDOFF_DIR)/lib/$(1)_$(2).lib: $(call final_of,$(1)).odb $(call final_stamp,$(1)) $(HANDOFF_DIR)/spef/$(1)_$(2).spef \
-	constraints/$(1).func.sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_$(2).lib)
+	constraints/$(1).func.sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_$(2).lib $(HANDOFF_PARTITION_LEF))
 	$$(handoff_view)
-	$$(call handoff_record,lib/$(1)_$(2).lib,$$(filter-out $(HANDOFF_TIMING) %.sha,$$^),$$$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=lib CORNER=$(2): write_timing_model from constraints/$(1).func.sdc without set_driving_cell and with the test pins free)
+	$$(call handoff_record,lib/$(1)_$(2).lib,$$(filter-out $(HANDOFF_TIMING) %.sha %.lef,$$^),$$$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=lib CORNER=$(2): write_timing_model from constraints/$(1).func.sdc without set_driving_cell and with the test pins free)
 $(HANDOFF_DIR)/lib/$(1)_$(2).lib: VIEW := lib
 $(HANDOFF_DIR)/lib/$(1)_$(2).lib: LEVEL := $(1)
 $(HANDOFF_DIR)/lib/$(1)_$(2).lib: LOG := $(HANDOFF_LOGS)/lib/$(1)_$(2).log
@@ -168,9 +183,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 # Constraints by level and mode, with their derate and slew scripts
 define handoff_sdc
 $(HANDOFF_DIR)/sdc/$(1).$(2).sdc: $(call final_of,$(1)).odb $(call final_stamp,$(1)) $(HANDOFF_DIR)/spef/$(1)_SS.spef \
-	constraints/$(1).$(2).sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_SS.lib)
+	constraints/$(1).$(2).sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_SS.lib $(HANDOFF_PARTITION_LEF))
 	$$(handoff_view)
-	$$(call handoff_record,sdc/$(1).$(2).sdc,$$(filter-out $(HANDOFF_TIMING) %.sha,$$^),$$$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=sdc MODE=$(2): write_sdc at SS with derates and slew limits left to the scripts)
+	$$(call handoff_record,sdc/$(1).$(2).sdc,$$(filter-out $(HANDOFF_TIMING) %.sha %.lef,$$^),$$$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=sdc MODE=$(2): write_sdc at SS with derates and slew limits left to the scripts)
 $(HANDOFF_DIR)/sdc/$(1).$(2).sdc: VIEW := sdc
 $(HANDOFF_DIR)/sdc/$(1).$(2).sdc: LEVEL := $(1)
 $(HANDOFF_DIR)/sdc/$(1).$(2).sdc: LOG := $(HANDOFF_LOGS)/sdc/$(1).$(2).log
@@ -185,34 +200,43 @@ $(HANDOFF_DIR)/sdc/%.tcl: constraints/%.tcl
 	$(call handoff_record,sdc/$*.tcl,$<,copy)
 
 # Clock tree reports of the project's own checks, as they stand
+# The own checks of release 1.2 keep their logs apart from those of 1.1.
+HANDOFF_OWN_CHECKS := own-checks-lp1
+HANDOFF_CHECKS_DIR := $(BUILD)/checks/lp1
+HANDOFF_PARTITION_PREFIX := check-lp-
+HANDOFF_TOP_PREFIX := check-lp-top-
 define handoff_report
 $(HANDOFF_DIR)/reports/$(1)/$(2): $(call reports_of,$(1))/$(2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call handoff_record,reports/$(1)/$(2),$$<,copy of the report of the own check)
 $(call reports_of,$(1))/$(2):
-	@echo "handoff: $$@ is missing; run make own-checks first"; exit 1
+	@echo "handoff: $$@ is missing; run make $(HANDOFF_OWN_CHECKS) first"; exit 1
 endef
 $(foreach report,$(HANDOFF_CLOCK_REPORTS),$(eval $(call handoff_report,$(word 1,$(subst /, ,$(patsubst $(HANDOFF_DIR)/reports/%,%,$(report)))),$(notdir $(report)))))
 
 # Summary of the project's own checks. The checks that keep no log of their
-# own run again here, on the databases as they stand.
-HANDOFF_RERUN_CHECKS := slvt-share ir-split check-floorplan check-eco-floorplan
+# own run again here, on the databases as they stand, with the shipping
+# databases and sign-off runs in place of those of release 1.1.
+HANDOFF_RERUN_CHECKS := slvt-share ir-split $(HANDOFF_PARTITION_PREFIX)floorplan $(HANDOFF_TOP_PREFIX)floorplan
+HANDOFF_RERUN_FLAGS ?= CHECKS_DIR=$(HANDOFF_CHECKS_DIR) GROUP_FINAL=$(call final_of,$(GROUP)) \
+	TOP_FINAL=$(call final_of,$(TOP_LEVEL)) TOP_SHIP=$(HANDOFF_TOP) GROUP_SIGNOFF=$(HANDOFF_PARTITION)
 $(HANDOFF_DIR)/reports/own_checks.rpt: $(HANDOFF_FLOW)/own_checks.py $(foreach level,$(HANDOFF_LEVELS),$(call final_stamp,$(level))) FORCE
 	@mkdir -p $(@D) $(HANDOFF_LOGS)/own_checks
 	@for check in $(HANDOFF_RERUN_CHECKS); do \
-		$(HANDOFF_SUBMAKE) $$check > $(HANDOFF_LOGS)/own_checks/$$check.log 2>&1; \
+		$(HANDOFF_SUBMAKE) $(HANDOFF_RERUN_FLAGS) $$check > $(HANDOFF_LOGS)/own_checks/$$check.log 2>&1; \
 		echo "exit $$?" >> $(HANDOFF_LOGS)/own_checks/$$check.log; \
 	done
-	python3 $(HANDOFF_FLOW)/own_checks.py --build $(BUILD) --logs $(HANDOFF_LOGS)/own_checks \
+	python3 $(HANDOFF_FLOW)/own_checks.py --build $(BUILD) --checks $(HANDOFF_CHECKS_DIR) --logs $(HANDOFF_LOGS)/own_checks \
 		$(foreach level,$(HANDOFF_LEVELS),--final $(call final_of,$(level)).odb) --report $@ \
-		--top-reports $(call reports_of,$(TOP_LEVEL)) --top-prefix check-eco- $(addprefix --rerun ,$(HANDOFF_RERUN_CHECKS))
-	$(call handoff_record,reports/own_checks.rpt,$(BUILD)/checks and the reports of the own checks,python3 $(HANDOFF_FLOW)/own_checks.py)
+		--partition-reports $(call reports_of,$(GROUP)) --partition-prefix $(HANDOFF_PARTITION_PREFIX) \
+		--top-reports $(call reports_of,$(TOP_LEVEL)) --top-prefix $(HANDOFF_TOP_PREFIX) $(addprefix --rerun ,$(HANDOFF_RERUN_CHECKS))
+	$(call handoff_record,reports/own_checks.rpt,$(HANDOFF_CHECKS_DIR) and the reports of the own checks,python3 $(HANDOFF_FLOW)/own_checks.py)
 
 # Manifest
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_FLOW)/manifest.py
 	python3 $(HANDOFF_FLOW)/manifest.py write --folder $(HANDOFF_DIR) --records $(HANDOFF_LOGS)/records \
-		--tools "$(TOOL_VERSIONS)" --parasitics "$(HANDOFF_SPEF_NOTE)" \
+		--release $(HANDOFF_RELEASE) --tools "$(TOOL_VERSIONS)" --parasitics "$(HANDOFF_SPEF_NOTE)" \
 		$(foreach level,$(HANDOFF_LEVELS),--signoff $(call HANDOFF_SIGNOFF_REPORT,$(level))) \
 		$(foreach file,$(HANDOFF_FINAL),--database $(file)) $(foreach file,$(HANDOFF_FILES),--file $(file)) --out $@
 	@tail -1 $@

@@ -56,7 +56,7 @@ def write(arguments):
     commit = git("rev-parse", "HEAD")
     changes = git("status", "--porcelain")
     lines = [
-        "Hand-off views of propagation_emulator and channel_group",
+        f"Hand-off views of propagation_emulator and channel_group, release {arguments.release}",
         "",
         f"commit   {commit}",
         "tree     " + ("clean" if not changes else f"{len(changes.splitlines())} paths changed or untracked:"),
@@ -138,6 +138,7 @@ def main():
     manifest = commands.add_parser("write")
     manifest.add_argument("--folder", required=True)
     manifest.add_argument("--records", required=True)
+    manifest.add_argument("--release", required=True)
     manifest.add_argument("--tools", default="")
     manifest.add_argument("--parasitics", default="")
     manifest.add_argument("--signoff", action="append", default=[])

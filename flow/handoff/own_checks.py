@@ -70,30 +70,37 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--final", action="append", default=[])
     parser.add_argument("--report", required=True)
+    parser.add_argument("--checks", help="logs folder of the checks, by default BUILD/checks")
+    parser.add_argument("--partition-reports", help="reports folder of the shipping partition")
+    parser.add_argument("--partition-prefix", default="check-", help="prefix of the partition's clock checks")
     parser.add_argument("--top-reports", help="reports folder of the shipping top")
     parser.add_argument("--top-prefix", default="check-top-", help="prefix of the top's clock checks")
     parser.add_argument("--rerun", action="append", help="a check that the hand-off runs again")
     arguments = parser.parse_args()
     build = arguments.build
+    checks = arguments.checks or f"{build}/checks"
     reports = {level: f"{build}/{level}/reports" for level in LEVELS}
+    if arguments.partition_reports:
+        reports["channel_group"] = arguments.partition_reports
     if arguments.top_reports:
         reports["propagation_emulator"] = arguments.top_reports
+    prefixes = {"channel_group": arguments.partition_prefix, "propagation_emulator": arguments.top_prefix}
     reruns = arguments.rerun or ["slvt-share", "ir-split", "check-floorplan", "check-top-floorplan"]
     newest = max(os.path.getmtime(path) for path in arguments.final)
 
     # (check, subject, file, reader, judged on the final layout)
     entries = []
     for level in LEVELS:
-        entries.append(("scan-shift", level, f"{build}/checks/scan_shift/{level}.log",
+        entries.append(("scan-shift", level, f"{checks}/scan_shift/{level}.log",
                         lambda path: tally(path, "scan_shift"), True))
-    entries.append(("reset-xcheck", "RTL", f"{build}/checks/reset_xcheck/reset_xcheck.log",
+    entries.append(("reset-xcheck", "RTL", f"{checks}/reset_xcheck/reset_xcheck.log",
                     lambda path: tally(path, "reset_xcheck"), False))
     for mode in MODES:
         for corner in CORNERS:
-            entries.append(("flat-timing", f"{mode} {corner}", f"{build}/checks/flat/{mode}_{corner}.log",
+            entries.append(("flat-timing", f"{mode} {corner}", f"{checks}/flat/{mode}_{corner}.log",
                             flat_timing, True))
     for level in LEVELS:
-        prefix = "check-" if level == "channel_group" else arguments.top_prefix
+        prefix = prefixes[level]
         entries.append((prefix + "clock-layers", level, f"{reports[level]}/clock_layers.rpt",
                         verdict_line, True))
         for mode in MODES:

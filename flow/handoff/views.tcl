@@ -1,6 +1,7 @@
 # Hand-off views of one level from its final database, one view a session
 # VIEW is lef, netlist, sdc or lib. The timing views take CORNER and SPEF, at
-# the top PARTITION_LIB, and sdc MODE, lib SDC_COPY.
+# the top PARTITION_LIB, and sdc MODE, lib SDC_COPY. At the top, PARTITION_LEF
+# is the shipping partition's abstract, which the database must match.
 
 set view $::env(VIEW)
 set level $::env(LEVEL)
@@ -9,6 +10,56 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 if {[$block getName] ne $level} {
     error "views.tcl: $::env(DATABASE) holds [$block getName], not $level"
+}
+
+# Partition abstract
+# The top's database holds the partition's abstract as the top was routed
+# to it. A later partition must keep every pin shape, or the top's wires end
+# beside its pins, so the views stop here when PARTITION_LEF differs.
+if {[info exists ::env(PARTITION_LEF)]} {
+    set units [$block getDbUnitsPerMicron]
+    set partition [file rootname [file tail $::env(PARTITION_LEF)]]
+    set master [[ord::get_db] findMaster $partition]
+    if {$master eq "NULL"} {
+        error "views.tcl: $::env(DATABASE) holds no $partition"
+    }
+    set held [dict create]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                dict lappend held [$mterm getName] \
+                    [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set drawn [dict create]
+    set pin ""
+    set source [open $::env(PARTITION_LEF)]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            dict set drawn $pin {}
+        } elseif {$pin eq ""} {
+            continue
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            dict lappend drawn $pin [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+        }
+    }
+    close $source
+    set moved {}
+    foreach name [lsort -unique [concat [dict keys $held] [dict keys $drawn]]] {
+        set before [expr {[dict exists $held $name] ? [lsort [dict get $held $name]] : "none"}]
+        set after [expr {[dict exists $drawn $name] ? [lsort [dict get $drawn $name]] : "none"}]
+        if {$before ne $after} {
+            lappend moved $name
+        }
+    }
+    puts "views: [dict size $drawn] pins of $partition in [file tail $::env(PARTITION_LEF)], [llength $moved] differ from the top's database"
+    if {[llength $moved]} {
+        error "views.tcl: the pins of $partition in $::env(PARTITION_LEF) differ from those in $::env(DATABASE): [lrange $moved 0 9]"
+    }
 }
 
 # Abstract

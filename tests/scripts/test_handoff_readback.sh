@@ -2,8 +2,8 @@
 # The read-back checks of the hand-off pass a small block's views and fail
 # faulty ones (tests/cases/handoff_*): a GDS streamed without the
 # block's layout, an abstract of the wrong size, an SDC that names a register
-# the netlist no longer has, and own checks that failed or are older than
-# the layout.
+# the netlist no longer has, and own checks that failed, are older than the
+# layout or left no report.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -91,6 +91,28 @@ own_checks() {
     python3 "$root/flow/handoff/own_checks.py" --build "$build" --logs "$work/rerun" --final "$final" --report "$work/own_checks.rpt"
 }
 expect own_checks_passed 0 "own checks: 27 passed, 0 failed" own_checks
+
+# The same logs in the folders and with the prefixes of a later release
+later=$work/later
+mkdir -p "$later"
+cp -r "$build/checks" "$later/checks"
+for level in channel_group propagation_emulator; do
+    cp -r "$build/$level/reports" "$later/$level"
+done
+for check in check-lp-floorplan check-lp-top-floorplan; do
+    printf '%s: 3 passed, 0 failed\nexit 0\n' "$check" > "$work/rerun/$check.log"
+done
+own_checks_later() {
+    python3 "$root/flow/handoff/own_checks.py" --build "$build" --checks "$later/checks" --logs "$work/rerun" --final "$final" \
+        --report "$work/own_checks_later.rpt" --partition-reports "$later/channel_group" --partition-prefix check-lp- \
+        --top-reports "$later/propagation_emulator" --top-prefix check-lp-top- \
+        --rerun slvt-share --rerun ir-split --rerun check-lp-floorplan --rerun check-lp-top-floorplan
+}
+expect own_checks_later_passed 0 "own checks: 27 passed, 0 failed" own_checks_later
+rm "$later/channel_group/clock_layers.rpt"
+expect own_checks_later_partition_missing 1 "check-lp-clock-layers  channel_group  MISSING" own_checks_later
+rm "$later/propagation_emulator/clock_slew_shift_FF.rpt"
+expect own_checks_later_top_missing 1 "check-lp-top-clock-slew  shift FF  MISSING" own_checks_later
 cp "$cases/handoff_flat_timing_failed.log" "$build/checks/flat/func_SS.log"
 expect own_checks_failed 1 "flat-timing  func SS.*FAIL" own_checks
 touch "$final"
