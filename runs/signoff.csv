@@ -14,6 +14,21 @@ channel_group,setup_slack_ns,0.040544
 channel_group,synth_cells,22937
 channel_group,timed_endpoints,22390
 channel_group,wire_length_um,107465
+channel_group_lp1,bench_allpass_sections,2
+channel_group_lp1,bench_channel_rate_msps,200
+channel_group_lp1,bench_latency_cycles,33
+channel_group_lp1,cell_area_um2,4010.78
+channel_group_lp1,core_area_um2,9159.93
+channel_group_lp1,die_area_um2,9602.93
+channel_group_lp1,excepted_endpoints,0
+channel_group_lp1,exceptions,1
+channel_group_lp1,hold_slack_ns,0.007102
+channel_group_lp1,period_ns,1.25
+channel_group_lp1,power_mw,18.3971
+channel_group_lp1,setup_slack_ns,0.040227
+channel_group_lp1,synth_cells,22964
+channel_group_lp1,timed_endpoints,22399
+channel_group_lp1,wire_length_um,109359
 propagation_emulator,bench_allpass_sections,2
 propagation_emulator,bench_channel_rate_msps,200
 propagation_emulator,bench_latency_cycles,33
