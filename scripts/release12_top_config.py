@@ -56,29 +56,10 @@ def main():
 
     frozen_start = text.index("# The ports, pin shapes, pin order and outline of release 1.0 stay")
     goals_end = text.index("# Faults of the new logic")
-    frozen = """# The release 1.1 top's layout stays as it is: netlist, places, clock tree
-# and the wires, vias and fill on every layer.
-[frozen]
-start = "build/propagation_emulator_eco1/final/final.def"
-keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "logic is left out because netlist, which it implies, is kept"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+    frozen = """# The layout is the release 1.1 top's: its database, DEF, netlist and
+# parasitics are copies of those files, which the stage that makes them holds
+# by their hashes, and only the GDS merge takes the new partition. A frozen
+# check would compare the layout with itself, so there is none.
 
 """
     text = text[:frozen_start] + frozen + text[goals_end:]

@@ -27,6 +27,14 @@ max = 21.5
 figure = "placed_cells"
 max = 26000
 
+# The cells' own power, apart from the macros' view energy and fixed adders,
+# no higher than release 1.0's 9.16 mW, so that the macro clock gates do not
+# hide a loss in the logic
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.16
+
 # Faults of the macro clock gates, each planted in the patched copy of the
 # sources. A gate held open is seen only by the wrappers' clock assertions,
 # since the memories ignore an edge without their enable.
