@@ -365,9 +365,10 @@ recovered partition.
      - high
      - The 1.2 views are compared pin by pin with those of release 1.0 at
        every corner, the top is timed flat with the 1.2 partition in every
-       slot, and the 1.2 top has a sign-off configuration of its own, with a
-       frozen check against the release 1.1 layout. A miss at the top is
-       mended by a scripted ECO on the routed 1.1 top.
+       slot, and the 1.2 top has a sign-off configuration of its own, on
+       copies of the release 1.1 layout's files that its stage holds by their
+       hashes. A miss at the top is mended by a scripted ECO on the routed
+       1.1 top.
      - View comparison (``scripts/compare_views.py``) of release 1.0 against
        release 1.2; flat timing in both modes at SS, TT and FF; hold at FF in
        the 1.2 top's sign-off run.
