@@ -9,13 +9,18 @@ interface sit on its south edge. Inside are the eight hardened
 trees, under a supply mesh on M8 and M9. The chip supplies two clocks, two
 resets and the supply at the block's bumps, and it wires the pins below.
 
-This note describes release 1.1. Its top is release 1.0's routed top with
-one ECO, which adds the band saturation flags in ``STATUS[18:16]`` and reads 2
-in ``ID[3:0]`` (interface, "Top registers"). The ECO keeps the release 1.0
-ports, pin shapes, pin order, outline, bumps, clock tree and the places of
-all release cells, so a chip floorplan or netlist built for release 1.0
-takes the new top unchanged; only the views and the register map are new.
-The partition is that of release 1.0. Software that reads ``ID[3:0]`` as 1
+This note describes release 1.2. Its top is the routed top of release 1.1,
+unchanged, with the recovered partition of release 1.2 in all eight slots.
+Release 1.1 added one ECO to the release 1.0 top, the band saturation flags
+in ``STATUS[18:16]``, and reads 2 in ``ID[3:0]`` (interface, "Top
+registers"). Release 1.2 gates the partition's memory clocks and lays the
+partition out again at its release 1.0 abstract, which cuts the block's power
+on the workload by about a fifth (table below; run record "Release 1.2:
+partition power recovery"). Ports, pin shapes, pin order, outline, bumps, the
+top's clock tree and the places of all its cells are those of release 1.1,
+and the function at the pins and the register map are unchanged, so a chip
+built for release 1.1 takes release 1.2 unchanged; only the GDS, the power
+figures and the timing views are new. Software that reads ``ID[3:0]`` as 1
 sees release 1.0, which has no flags.
 
 The tables included from ``doc/generated/`` are written by
@@ -218,8 +223,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the final
-databases of the partition and of the release 1.1 top, which ``make signoff``
-builds. The views are not
+databases of the release 1.2 partition and of the release 1.2 top, which
+``make signoff`` builds. The views are not
 committed, and a manifest in the same folder names the commit, the source
 database, the command and the sha256 of each file.
 
@@ -287,9 +292,9 @@ In short, the sign-off runs left these parts unchecked or sampled:
   points rest on random simulation. The scan chains are covered by the shift
   simulation instead.
 * The top was signed off with the partitions' Liberty views. Flat timing
-  through the whole hierarchy is the project's own check (setup +64.4 ps and
-  hold +7.9 ps on the release 1.1 top, run record "Release 1.1: band
-  saturation flags as an ECO on the routed top").
+  through the whole hierarchy is the project's own check (setup +48.3 ps and
+  hold +7.5 ps on the release 1.2 top, run record "Release 1.2: partition
+  power recovery").
 * The drop analysis is static. The kit has no antenna rules.
 * Some mutants survive the testbench; run record "Closure at the fixed
   outlines" lists them, and "Surviving mutants" gives the reason no port

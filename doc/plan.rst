@@ -599,3 +599,30 @@ The ECO has its own sign-off configuration, with the top's locked limits and a
 the outline to the release 1.0 layout. The placement of the release cells is
 held too, with the cells that the ECO removes or moves listed. The goals bound
 the cells added, removed and moved and the nets routed again.
+
+Release 1.2: partition power recovery
+-------------------------------------
+
+Release 1.2 takes power and cells out of the partition at its release 1.0
+abstract: ports, pin shapes, pin order and outline stay, so the release 1.1
+top takes the new partition in all eight slots with its own layout
+unchanged. The function at the ports is that of release 1.1. The partition's
+power on the workload is at most 21.5 mW, 10% under release 1.0's 23.9 mW,
+and its final layout holds at most 26,000 cells (section "Size"). The plan
+of the work is "Power and area recovery in the partition, release 1.2".
+
+The memories' clocks are gated. Each register file's write clock passes a
+clock gate enabled by its write enable, and the record memory's clock a gate
+enabled by its access enable; the read clocks stay on the datapath clock.
+Each gate takes ``scan_en`` as its test enable, so the memories are clocked
+in ``shift`` as before. The memories do nothing on an edge without their
+enable, so no output changes, while the memories' views, which charge every
+clock edge, see a quarter of the write edges and almost none of the record
+memory's. In simulation each wrapper checks that its gated clock rises only
+in cycles with its enable.
+
+The layout keeps the release 1.0 tree structure and guard bands, drops the
+repairs of the timing-driven placement, which buffered from the wire
+estimates of an unfinished placement, and gives the slack of the paths that
+do not bind to smaller cells of the RVT flavour. The partition and the top
+with it each have a sign-off configuration of their own.

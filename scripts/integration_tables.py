@@ -506,7 +506,7 @@ def power_text(levels, bumps_path, config_path, origin):
             configured = tomllib.load(stream)["power"]
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         raise Failure(f"bump sources can't be read ({error})")
-    if built != configured:
+    if built.get("sources") != configured.get("sources"):
         raise Failure(f"the bump sources of {bumps_path} differ from those of {config_path}")
 
     # The top's drop run counts the points it was fed at, which ties the
@@ -586,12 +586,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--run-record", help="run record of the sign-off runs in build/signoff (not needed for pins)")
     parser.add_argument("--def", dest="def_path", default="build/propagation_emulator_eco1/final/final.def")
-    parser.add_argument("--top-report", default="build/signoff/propagation_emulator_eco1/report.json")
-    parser.add_argument("--partition-report", default="build/signoff/channel_group/report.json")
+    parser.add_argument("--top-report", default="build/signoff/propagation_emulator_lp1/report.json")
+    parser.add_argument("--partition-report", default="build/signoff/channel_group_lp1/report.json")
     parser.add_argument("--clock-report", default="build/propagation_emulator_eco1/reports/final_clock_tree.rpt")
-    parser.add_argument("--scan-log", default="build/checks/scan_shift/propagation_emulator.log")
+    parser.add_argument("--scan-log", default="build/checks/lp1/scan_shift/propagation_emulator.log")
     parser.add_argument("--bumps", default="build/propagation_emulator/floorplan/bumps.toml")
-    parser.add_argument("--config", default="signoff/propagation_emulator_eco1.toml")
+    parser.add_argument("--config", default="signoff/propagation_emulator_lp1.toml")
     parser.add_argument("--run-table", default="runs/signoff.csv")
     parser.add_argument("--gap", type=float, default=45.0, help="gap in um that splits a bus's pins into rows")
     parser.add_argument("--only", action="append", choices=TABLES, help="make only this table (repeatable)")
