@@ -105,14 +105,15 @@ P3, repeaters of the timing-driven placement
    repeaters, hold cells and setup, and is at most the repeaters' 0.66 mW.
 
 P4, threshold and size recovery
-   After hold repair at global route, cells off the critical paths move to
-   smaller sizes and to the RVT flavour, whose internal energy is 16 to 26%
-   below LVT in the kit's TT views, keeping 15 ps of setup in hand. Flops,
-   clock buffers and clock gates keep their flavour, so the tree's latency
-   and the port timing of the abstract stay those of release 1.0. Hold cells
-   are held as they are during recovery, since a smaller one loses more hold
-   than the paths have, and hold is repaired again after it with the same
-   5 ps margin.
+   At the first global route, ahead of the repairs, cells off the critical
+   paths move to smaller sizes and to the RVT flavour, whose internal energy
+   is 16 to 26% below LVT in the kit's TT views, keeping 10 ps of setup in
+   hand. Flops, clock buffers, clock gates and the cells between the ports
+   and their registers keep their cells, so the tree's latency and the port
+   timing of the abstract move as little as the new placement lets them.
+   Hold cells are held as they are during recovery, since a smaller one
+   loses more hold than the paths have, and setup and hold are repaired
+   after it with the release margins.
 
 The saving of P1 is what the macros' typical-only views charge for idle
 clock edges, so it stands as an estimate, as every macro figure of the

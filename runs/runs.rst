@@ -349,3 +349,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,093 and 2,027.5
      - 27,486 and 16,171
+   * - :doc:`release_1_2_recovery`
+     - both, release 1.2
+     - recovered partition to GDS and the release 1.1 top with it, SIGNOFF PASS for both configurations
+     - 40.2 and 79.5
+     - 0
+     - 7.1 and 9.3
+     - 0
+     - 0
+     - 4,011 and 2,027.5
+     - 25,851 and 16,171
