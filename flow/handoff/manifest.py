@@ -70,8 +70,12 @@ def write(arguments):
         with open(path) as stream:
             report = json.load(stream)
         inputs = report.get("inputs", {})
-        layouts = {digest for name, digest in inputs.items() if name.endswith("/final/final.def")}
-        judged = "this layout" if layouts and layouts <= set(databases.values()) else "an earlier layout, not this one"
+        # A frozen check's start is a final DEF of another release, so only
+        # the DEFs that the hand-off takes count as the run's layout.
+        layouts = {name: digest for name, digest in inputs.items() if name.endswith("/final/final.def")}
+        taken = {name: digest for name, digest in layouts.items() if name in databases}
+        judged = ("this layout" if taken and all(databases[name] == digest for name, digest in taken.items())
+                  else "an earlier layout, not this one")
         changed = sorted(name for name, digest in inputs.items()
                          if not name.endswith("/final/final.def") and (not os.path.exists(name) or sha256(name) != digest))
         lines.append(f"sign-off {report.get('name')}: {report.get('verdict')} on {judged} ({path})")
