@@ -560,6 +560,14 @@ What failed on the way
   memory's was undecided after 20 minutes. The proof is not part of the
   checks.
 
+Continuous integration now runs the source, testbench, coverage and mutant
+checks of both 1.2 configurations beside the earlier ones; a rehearsal on a
+fresh clone of commit 4a7f0e4 with an empty home folder passed in 16 min
+34 s. ``make handoff handoff-check`` built and read back the views of the
+1.2 partition and the 1.2 top; the models agree with the routed layouts
+within 4.62 ps late and 0.28 ps early in the partition and 6.43 ps late and
+0.48 ps early at the top.
+
 Not checked here: DRC ran on the sign-off sample of windows; LVS traces
 metal to pins only; macro power and paths through macro pins rest on
 typical-only views.
