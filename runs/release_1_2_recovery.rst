@@ -482,14 +482,18 @@ clock edges, so, like every macro figure of the partition, it is an estimate.
 
 Worst paths, from the sign-off timing reports (``func``):
 
-=========== ====== =================================================== ==========
-release     check  path                                                slack ps
-=========== ====== =================================================== ==========
-1.0         setup  ``cfg_addr[6]`` to ``u_config.record_high[16]``, SS  +40.5
-1.2         setup  ``cfg_addr[2]`` to ``u_config.record_high[13]``, SS  +40.2
-1.0         hold   ``u_rotator.real_top[6]`` to ``result_i[5]``, FF     +7.2
-1.2         hold   ``u_ramp.delay_ring[1][37]`` to ``[2][36]``, FF      +7.1
-=========== ====== =================================================== ==========
+======= ====== ====== ============================================================= ========
+release corner check  path                                                          slack ps
+======= ====== ====== ============================================================= ========
+1.0     SS     setup  ``cfg_addr[6]`` to ``u_config.record_high[16]``               +40.5
+1.2     SS     setup  ``cfg_addr[2]`` to ``u_config.record_high[13]``               +40.2
+1.0     SS     hold   ``u_ramp.delay_ring[3][1]`` to ``u_records`` staging word     +25.1
+1.2     SS     hold   ``u_ramp.delay_ring[1][37]`` to ``u_ramp.delay_ring[2][36]``  +25.4
+1.0     FF     setup  ``cfg_addr[6]`` to ``u_config.record_high[28]``               +296.5
+1.2     FF     setup  ``u_config.cfg_rdata[21]`` to ``cfg_rdata[21]``               +283.9
+1.0     FF     hold   ``u_rotator.real_top[6]`` to ``u_rotator.result_i[5]``        +7.2
+1.2     FF     hold   ``u_ramp.delay_ring[1][37]`` to ``u_ramp.delay_ring[2][36]``  +7.1
+======= ====== ====== ============================================================= ========
 
 The same paths bound the ``shift`` mode at FF; shift setup keeps 5.2 ns.
 
