@@ -572,6 +572,7 @@ fresh clone of commit 4a7f0e4 with an empty home folder passed in 16 min
 within 4.62 ps late and 0.28 ps early in the partition and 6.43 ps late and
 0.48 ps early at the top.
 
-Not checked here: DRC ran on the sign-off sample of windows; LVS traces
+Not checked here: DRC ran on the sign-off sample of windows (36 of the
+partition's 98), and a second draw (``--only drc --seed 2``) passed too; LVS traces
 metal to pins only; macro power and paths through macro pins rest on
 typical-only views.

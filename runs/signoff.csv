@@ -18,6 +18,7 @@ channel_group_lp1,bench_allpass_sections,2
 channel_group_lp1,bench_channel_rate_msps,200
 channel_group_lp1,bench_latency_cycles,33
 channel_group_lp1,cell_area_um2,4010.78
+channel_group_lp1,cell_power_mw,8.94829
 channel_group_lp1,core_area_um2,9159.93
 channel_group_lp1,die_area_um2,9602.93
 channel_group_lp1,excepted_endpoints,0
