@@ -99,9 +99,11 @@ check-floorplan: $(PLACE_DIR)/5_detail.odb
 early-group: $(PLACE_DIR)/5_detail.odb
 	$(SIGNOFF) run signoff/$(GROUP).toml --early $(PLACE_DIR)/5_detail.def
 
-# Equivalence with the RTL: the synthesized netlist, guided by the stages
-# of synthesis, and the placed netlist in functional mode, with its scan
-# chains and repairs
+# Equivalence with the RTL: the synthesized netlist and the placed netlist
+# in functional mode, with its scan chains and repairs, both guided by the
+# stages of synthesis. Without that guide the placed check's search depended
+# on its thread count: 4 threads found no answer in 30 minutes, 8 threads
+# proved it in 42 s on one run and found no answer in an hour on another.
 
 EQ_DIR := $(GROUP_DIR)/equivalence
 
@@ -128,13 +130,14 @@ $(EQ_DIR)/placed.v: $(PLACE_DIR)/5_detail.odb
 	$(drop_scan_outputs)
 $(EQ_DIR)/placed.v: NETLIST := $(PLACE_DIR)/5_detail.v
 
-$(EQ_DIR)/placed.sha: $(EQ_DIR)/functional.v $(EQ_DIR)/placed.v
+$(EQ_DIR)/placed.sha: $(EQ_DIR)/functional.v $(EQ_DIR)/placed.v $(SYNTH_DIR)/synth.v
 $(EQ_DIR)/placed.pass: $(EQ_DIR)/placed.sha
 	$(equivalence)
 	@touch $@
 $(EQ_DIR)/placed.pass: JOB_DIR := $(EQ_DIR)/placed
 $(EQ_DIR)/placed.pass: REFERENCE := $(EQ_DIR)/functional.v
 $(EQ_DIR)/placed.pass: CANDIDATE := $(EQ_DIR)/placed.v
+$(EQ_DIR)/placed.pass: HINTS := $(SYNTH_DIR)/stages
 $(EQ_DIR)/placed.pass: CONSTANTS := scan_en: 0
 $(EQ_DIR)/placed.pass: IGNORED := TAPCELL_ASAP7_75t_L
 

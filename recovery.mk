@@ -177,13 +177,14 @@ $(LP_EQ_DIR)/placed.v: $(LP_PLACE_DIR)/5_detail.odb
 	$(drop_scan_outputs)
 $(LP_EQ_DIR)/placed.v: NETLIST := $(LP_PLACE_DIR)/5_detail.v
 
-$(LP_EQ_DIR)/placed.sha: $(LP_EQ_DIR)/functional.v $(LP_EQ_DIR)/placed.v
+$(LP_EQ_DIR)/placed.sha: $(LP_EQ_DIR)/functional.v $(LP_EQ_DIR)/placed.v $(LP_SYNTH_DIR)/synth.v
 $(LP_EQ_DIR)/placed.pass: $(LP_EQ_DIR)/placed.sha
 	$(equivalence)
 	@touch $@
 $(LP_EQ_DIR)/placed.pass: JOB_DIR := $(LP_EQ_DIR)/placed
 $(LP_EQ_DIR)/placed.pass: REFERENCE := $(LP_EQ_DIR)/functional.v
 $(LP_EQ_DIR)/placed.pass: CANDIDATE := $(LP_EQ_DIR)/placed.v
+$(LP_EQ_DIR)/placed.pass: HINTS := $(LP_SYNTH_DIR)/stages
 $(LP_EQ_DIR)/placed.pass: CONSTANTS := scan_en: 0
 $(LP_EQ_DIR)/placed.pass: IGNORED := TAPCELL_ASAP7_75t_L
 
