@@ -564,10 +564,20 @@ What failed on the way
   memory's was undecided after 20 minutes. The proof is not part of the
   checks.
 
+* The first CI run of the release 1.2 commits failed after 74 minutes: the
+  equivalence check of the placed release 1.0 partition, which CI rebuilds,
+  found no answer within its hour, on inputs that it had proved in 34 to
+  42 s on this machine. Its unguided search depended on the thread count
+  and on the run (4 threads found no answer in 30 minutes). Both placed
+  checks now take the synthesis stages as hints, as the synthesized
+  netlist's check does, and prove in 12 to 21 s at 1 to 8 threads;
+  ``tools/README.rst`` has the excerpt and the runs.
+
 Continuous integration now runs the source, testbench, coverage and mutant
 checks of both 1.2 configurations beside the earlier ones; a rehearsal on a
 fresh clone of commit 4a7f0e4 with an empty home folder passed in 16 min
-34 s. ``make handoff handoff-check`` built and read back the views of the
+34 s, and one of commit 21eaa60, with the guided placed checks, in 14 min
+52 s. ``make handoff handoff-check`` built and read back the views of the
 1.2 partition and the 1.2 top; the models agree with the routed layouts
 within 4.62 ps late and 0.28 ps early in the partition and 6.43 ps late and
 0.48 ps early at the top.
