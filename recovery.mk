@@ -236,12 +236,12 @@ check-release12-config: $(BUILD)/signoff/$(LP_NAME)/report.json scripts/release1
 LP_REPORTS_TOP := $(LP_TOP_DIR)/reports
 LP_OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split check-lp-floorplan \
 	check-lp-clock-layers check-lp-clock-slew check-lp-top-floorplan check-lp-top-clock-layers check-lp-top-clock-slew \
-	compare-wrappers test-compare-views
+	compare-wrappers prove-wrappers test-compare-views
 LP_CHECK_VARIABLES := GROUP_FINAL=$(LP_FINAL_DIR)/final TOP_FINAL=$(LP_TOP_FINAL_DIR)/final TOP_SHIP=$(LP_TOP_NAME) \
 	GROUP_SIGNOFF=$(LP_NAME) CHECKS_DIR=$(BUILD)/checks/lp1
 LP_EXISTING := $(LP_PLACE_DIR)/5_detail.odb $(LP_FINAL_DIR)/final.odb $(LP_TOP_COPIES) $(GROUP_VIEW_FILES) $(LP_VIEW_FILES)
 
-.PHONY: own-checks-lp1 compare-wrappers compare-views test-compare-views check-lp-floorplan check-lp-clock-layers check-lp-clock-slew \
+.PHONY: own-checks-lp1 compare-wrappers prove-wrappers compare-views test-compare-views check-lp-floorplan check-lp-clock-layers check-lp-clock-slew \
 	check-lp-top-floorplan check-lp-top-clock-layers check-lp-top-clock-slew
 
 own-checks-lp1:
@@ -263,6 +263,14 @@ compare-wrappers: $(LP_SOURCE)/applied
 		--models sim --bench tests/wrappers/compare_wrappers_tb.sv --work $(CHECKS_DIR)/wrappers/build \
 		| tee $(CHECKS_DIR)/wrappers/compare_wrappers.log
 compare-wrappers: SHELL := /bin/bash -o pipefail
+
+# The same wrappers proved equal at their ports, the macros by their
+# simulation models
+prove-wrappers: $(LP_SOURCE)/applied
+	@mkdir -p $(CHECKS_DIR)/wrappers
+	$(PIN) python3 scripts/prove_wrappers.py --before rtl --after $(LP_SOURCE)/rtl --models sim \
+		--work $(CHECKS_DIR)/wrappers/formal | tee $(CHECKS_DIR)/wrappers/prove_wrappers.log
+prove-wrappers: SHELL := /bin/bash -o pipefail
 
 # Pin-by-pin comparison of the partition's timing views of releases 1.0 and
 # 1.2, a report for the run record: the top's sign-off and flat timing judge

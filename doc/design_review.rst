@@ -449,7 +449,8 @@ recovered partition.
      - Every own check runs on the 1.2 partition and on the top with it, and
        the memory wrappers of the two releases are compared at their ports.
      - ``make own-checks-lp1``; the lockstep comparison of the wrappers
-       (``scripts/compare_wrappers.py``).
+       (``scripts/compare_wrappers.py``) and their proof
+       (``scripts/prove_wrappers.py``).
    * - L9
      - The 26,000-cell target named a figure that counts the synthesized
        netlist (22,933 in release 1.0), and the table's rows added to 27,489

@@ -155,5 +155,5 @@ clock transition at every tree pin and the trunk layers, the SLVT share, the
 floorplan targets (the starting utilization of the 1.2 cells is reported
 against the released outline, not re-targeted) and the drop split. The
 memory wrappers of the two releases are compared at their ports by a
-lockstep random simulation, and the testbench's workload checks the
+lockstep random simulation and proved equal there, and the testbench's workload checks the
 function of the whole partition.

@@ -559,10 +559,16 @@ What failed on the way
 * The sign-off RTL reader refuses ``$error`` in the wrappers' assertions; the
   first whole run of the configuration failed ``rtl`` and ``mutants`` on it.
   The assertions now stand outside synthesis.
-* A formal proof of the two wrappers was tried besides the lockstep
-  simulation: the register file's wrapper was proved equal, the record
-  memory's was undecided after 20 minutes. The proof is not part of the
-  checks.
+* The first formal proof of the two wrappers mapped both memories to flops
+  (about 33,000) in a bit-level miter: the register file's wrapper was
+  proved, the record memory's was undecided after 20 minutes. The proof
+  that stands (``make prove-wrappers``) keeps the memories as arrays and
+  compares them at one free probe address, with the clock gate's latch
+  modelled and the clock and every input free at every step. Induction
+  closes for both wrappers in about 2 s each, and the script finds a
+  counterexample in each of four faulty wrappers (write clock gated by the
+  read enable, the gate's latch left out, the record gate enabled by the
+  write, the record memory's enable tied high).
 
 * The first CI run of the release 1.2 commits failed after 74 minutes: the
   equivalence check of the placed release 1.0 partition, which CI rebuilds,
