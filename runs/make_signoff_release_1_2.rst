@@ -64,3 +64,42 @@ release 1.2 beside the 1.2 top's run, so the whole took 160 minutes of wall
 time. In make's order, one step after another, ``make signoff`` of release
 1.2 takes about three hours: the first pass's 97 minutes, the 1.2 partition's
 13, the 1.2 top's 31, and 19 minutes for each set of own scripts.
+
+One pass at commit 21eaa60
+--------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8`` ran again in a fresh clone of
+commit 21eaa60, which adds the guided equivalence checks and changes no input
+of any layout stage. This clone stood beside the folder of locked files, so
+every verdict includes ``lock``. It ran in one pass and exited 0 after
+132 min 8 s.
+
+============================== ==================================================
+step                           result
+============================== ==================================================
+layouts, all levels            final DEFs d8e6dd3f, 183634f4, b3df6e6b and
+                               6e1d9075, byte for byte those above
+release 1.0 partition          SIGNOFF PASS channel_group: 29 passed
+release 1.0 top                SIGNOFF PASS propagation_emulator: 30 passed
+release 1.1 top                SIGNOFF PASS propagation_emulator_eco1: 32
+                               passed
+release 1.2 partition          SIGNOFF PASS channel_group_lp1: 31 passed,
+                               record and goals included (power 18.397 mW,
+                               cells' own power 8.948 mW)
+1.2 top configuration check    the committed file is what the partition's run
+                               gives
+release 1.2 top                SIGNOFF PASS propagation_emulator_lp1: 31
+                               passed (setup +79.5 ps, hold +9.3 ps, 153.31 mW)
+ECO paths, own scripts of      all passed; flat timing at SS +64.4 / +23.6 ps,
+releases 1.0 and 1.1           at FF +394.8 / +7.9 ps (setup / hold)
+own scripts of release 1.2     all passed, 27 of 27 tests of the view
+                               comparison; flat timing at SS +48.3 / +24.6 ps,
+                               at FF +395.2 / +7.5 ps
+============================== ==================================================
+
+The proof of the memory wrappers (``make prove-wrappers``, commit 018d548)
+came after this commit; it was run in the same clone brought to 018d548,
+which changes no input of any stage, and proved both wrappers in 2.1 and
+1.9 s. ``make handoff handoff-check`` then exited 0 there in 1 min 48 s, with
+the models within 4.62 and 0.28 ps of the routed partition and 6.43 and
+0.48 ps of the routed top, as before.

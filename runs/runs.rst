@@ -369,3 +369,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,011 and 2,027.5
      - 25,851 and 16,171
+   * - :doc:`make_signoff_release_1_2`
+     - both, release 1.2, commit 21eaa60
+     - clean checkout to GDS in one pass of 132 min, every layout byte for byte, SIGNOFF PASS for all five configurations with the lock, own scripts and hand-off passed
+     - 40.2 and 79.5
+     - 0
+     - 7.1 and 9.3
+     - 0
+     - 0
+     - 4,011 and 2,027.5
+     - 25,851 and 16,171
