@@ -589,6 +589,11 @@ within 4.62 ps late and 0.28 ps early in the partition and 6.43 ps late and
 0.48 ps early at the top.
 
 Not checked here: DRC ran on the sign-off sample of windows (36 of the
-partition's 98), and a second draw (``--only drc --seed 2``) passed too; LVS traces
+partition's 98), and a second draw (``--only drc --seed 2``) passed too. A
+whole-die run of the platform's deck on the 1.2 partition (``make
+drc-whole-die``) did not finish: in its hierarchical mode the deck spent over
+30 minutes on one gate rule on one thread and was stopped, and a copy in
+tiles of 25 um on four threads ran 3 h 51 min (897 CPU minutes) without a
+result and was stopped too, so the script's verdict was never reached; LVS traces
 metal to pins only; macro power and paths through macro pins rest on
 typical-only views.
