@@ -594,6 +594,6 @@ whole-die run of the platform's deck on the 1.2 partition (``make
 drc-whole-die``) did not finish: in its hierarchical mode the deck spent over
 30 minutes on one gate rule on one thread and was stopped, and a copy in
 tiles of 25 um on four threads ran 3 h 51 min (897 CPU minutes) without a
-result and was stopped too, so the script's verdict was never reached; LVS traces
-metal to pins only; macro power and paths through macro pins rest on
-typical-only views.
+result and was stopped too, so the script's verdict was never reached. LVS
+traces metal to pins only, and macro power and paths through macro pins rest
+on typical-only views.
