@@ -241,7 +241,7 @@ LP_CHECK_VARIABLES := GROUP_FINAL=$(LP_FINAL_DIR)/final TOP_FINAL=$(LP_TOP_FINAL
 	GROUP_SIGNOFF=$(LP_NAME) CHECKS_DIR=$(BUILD)/checks/lp1
 LP_EXISTING := $(LP_PLACE_DIR)/5_detail.odb $(LP_FINAL_DIR)/final.odb $(LP_TOP_COPIES) $(GROUP_VIEW_FILES) $(LP_VIEW_FILES)
 
-.PHONY: own-checks-lp1 compare-wrappers prove-wrappers drc-whole-die compare-views test-compare-views check-lp-floorplan check-lp-clock-layers check-lp-clock-slew \
+.PHONY: own-checks-lp1 compare-wrappers prove-wrappers compare-views test-compare-views check-lp-floorplan check-lp-clock-layers check-lp-clock-slew \
 	check-lp-top-floorplan check-lp-top-clock-layers check-lp-top-clock-slew
 
 own-checks-lp1:
@@ -271,16 +271,6 @@ prove-wrappers: $(LP_SOURCE)/applied
 	$(PIN) python3 scripts/prove_wrappers.py --before rtl --after $(LP_SOURCE)/rtl --models sim \
 		--work $(CHECKS_DIR)/wrappers/formal | tee $(CHECKS_DIR)/wrappers/prove_wrappers.log
 prove-wrappers: SHELL := /bin/bash -o pipefail
-
-# The platform's DRC deck on the whole 1.2 partition, against the rules that
-# the sign-off run's sample of windows shows. It takes hours, so it stands
-# apart from the own checks.
-drc-whole-die: $(LP_FINAL_DIR)/final.gds
-	@mkdir -p $(CHECKS_DIR)/drc
-	$(PIN) python3 scripts/drc_whole_die.py --gds $(LP_FINAL_DIR)/final.gds --threads $(THREADS) \
-		--sample $(BUILD)/signoff/$(LP_NAME)/drc/violations.txt --work $(CHECKS_DIR)/drc/$(LP_NAME) \
-		| tee $(CHECKS_DIR)/drc/$(LP_NAME).log
-drc-whole-die: SHELL := /bin/bash -o pipefail
 
 # Pin-by-pin comparison of the partition's timing views of releases 1.0 and
 # 1.2, a report for the run record: the top's sign-off and flat timing judge

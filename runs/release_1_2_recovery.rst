@@ -594,6 +594,7 @@ whole-die run of the platform's deck on the 1.2 partition (``make
 drc-whole-die``) did not finish: in its hierarchical mode the deck spent over
 30 minutes on one gate rule on one thread and was stopped, and a copy in
 tiles of 25 um on four threads ran 3 h 51 min (897 CPU minutes) without a
-result and was stopped too, so the script's verdict was never reached. LVS
+result and was stopped too, so the script's verdict was never reached (the
+script, its test and its make target were taken out after release 1.2). LVS
 traces metal to pins only, and macro power and paths through macro pins rest
 on typical-only views.
