@@ -24,10 +24,12 @@ foreach macro $macros {
 }
 
 # A level that was hardened on its own is a black box here, timed by its
-# slow view once the partition's layout has written one.
+# slow view once the partition's layout has written one: in HARDENED_VIEWS,
+# or else in the release folder build/BLOCK/views.
 set hardened [expr {[info exists ::env(HARDENED)] ? $::env(HARDENED) : {}}]
 foreach block $hardened {
-    set view build/$block/views/${block}_slow.lib
+    set view_dir [expr {[info exists ::env(HARDENED_VIEWS)] ? $::env(HARDENED_VIEWS) : "build/$block/views"}]
+    set view $view_dir/${block}_slow.lib
     if {[file exists $view]} {
         read_liberty $view
     }
