@@ -12,7 +12,10 @@ of its ECO plan, made against a draft of the RTL change before the patch was
 written. Rows L1 to L9 come from a review of the release 1.2 recovery plan
 (section "Power and area recovery in the partition, release 1.2" of the
 documents) against the requirements, made before the first layout of the
-recovered partition.
+recovered partition. Rows T1 to T8 come from a review of the 900 MHz
+speed-grade plan (section "900 MHz speed grade, release 1.3" of the
+documents) against the requirements, made after the placement study and the
+first layout of the 900 MHz partition, on their reports.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +462,91 @@ recovered partition.
      - The target is placed cells (taps, fillers and macros left out), a goal
        of the 1.2 configuration, and the macros are counted apart.
      - Sign-off goal on ``placed_cells``.
+   * - T1
+     - The first 900 MHz partition tree missed the 60 ps clock transition at
+       14 register pins after routing, worst 62.0 ps at
+       ``u_ramp.g_section[0].rate[1][1]``, where release 1.2 had none. The
+       plan set the tree no slew aim.
+     - high
+     - The tree is built with the sink slew held under 60 ps and leaves of at
+       most 20 um, so that no leaf spans the record memory (its leaf nets
+       stay below M5 and were routed round it), and every clock net within
+       10% of the limit after the tree gets a stronger driver.
+     - Clock slew script on the final 900 MHz partition at every corner in
+       both modes; sign-off slew of ``channel_group_900``.
+   * - T2
+     - The released top's worst internal path, ``u_band_combiner`` mask to
+       adder tree, had +124.3 ps at 1.25 ns and so about -10.5 ps at
+       1.111 ns on the same wires. The plan's fixes named only the
+       partition. A deeper partition tree also adds clock OCV to every top
+       path into and out of a partition.
+     - high
+     - The top is synthesized at the grade's period against the 900 MHz
+       partition's slow view and placed and repaired anew, and its study
+       classes are judged at placement and after the tree like the
+       partition's. The adder tree keeps its stages.
+     - Path classes of the 900 MHz top at placement; setup at SS of
+       ``propagation_emulator_900`` and flat timing at SS.
+   * - T3
+     - The plan gave the macros 50 ps of hold, but the derates scale their
+       typical-only check by 1.10, so they need 55 ps. The top read hold
+       through the release 1.2 views 4.8 ps worse than flat timing, and a
+       5 ps repair margin in the partition then leaves under 1 ps at its
+       edge.
+     - medium
+     - The plan states 55 ps. Top hold is judged through the views at
+       sign-off and flat across the hierarchy at FF.
+     - Hold at FF of both 900 MHz configurations; flat timing at FF; the
+       hand-off view comparison.
+   * - T4
+     - The locked testbench steps its reset sweep by a fixed 1.25 ns. At
+       1.111 ns its points 8 to 24 land in core cycles 13 to 31 of a
+       transfer but skip cycles 17 and 26, so those two cycles of the
+       register-port transfer see no reset.
+     - medium
+     - None in the design. The testbench is locked, so the gap stays open
+       and is listed with the grade's open items.
+     - Open: no run covers cycles 17 and 26 at 1.111 ns.
+   * - T5
+     - Entries copied from the 800 MHz configurations disagree with the
+       grade's constraints: the top's shift-mode west and east budgets
+       (500, 680, 625 ps against 444, 604, 556), the partition's scan ports
+       (625 against 556 ps), and the crossing records' cycle counts (a 40 ns
+       reset spans 36 core cycles, not 32).
+     - medium
+     - The 900 MHz configurations carry their own port entries, equal to
+       their constraints, and the crossing records count 36 and 35 cycles.
+       The top's configuration is written by a script from the release 1.1
+       configuration.
+     - ``signoff validate`` and the port and crossing checks of both 900 MHz
+       configurations.
+   * - T6
+     - The specification gives the west and east edges absolute budgets
+       (500, 680 and 625 ps). The grade's limits hold the same shares of
+       the shorter period (444, 604 and 556 ps), which leaves the
+       neighbouring blocks 56 to 69 ps less.
+     - medium
+     - None in the limits, which are locked and hold the shares. The top is
+       also timed once against the absolute budgets, and the result is
+       recorded.
+     - Timing of the final 900 MHz top at SS with the absolute budgets, in
+       the run record "Release 1.3: 900 MHz speed grade".
+   * - T7
+     - The timing patch rests on the register port holding the bus's write
+       flag and address from the cycle before ``cfg_req`` rises. A trace of
+       start, capture, abort and both resets found no sequence that breaks
+       it, but the partition's interface description did not state the
+       rule and nothing showed that the slave's assertion fires.
+     - low
+     - The interface description states the rule, and a fault raises the
+       request with the capture of its access.
+     - Fault ``sg_request_with_capture`` of ``propagation_emulator_900``,
+       caught by the slave's assertion in the bench.
+   * - T8
+     - The power goals do not add up: eight partitions at 23.9 mW and the
+       top's own 6.9 mW give 198.1 mW, over the top's 197.4 mW. A fixed
+       window in ns would also take idle time at the faster clock.
+     - low
+     - Each goal is judged on its own run. Power is taken over the whole
+       workload run, as in release 1.0, so the window follows the cycles.
+     - Sign-off power of both 900 MHz configurations.
