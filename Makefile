@@ -187,3 +187,4 @@ include signoff.mk
 include eco.mk
 include handoff.mk
 include recovery.mk
+include speed900.mk

@@ -1,0 +1,121 @@
+# Channel group partition, 900 MHz speed grade (release 1.3)
+include = "signoff/channel_group_900.limits.toml"
+name = "channel_group_900"
+design = "designs/channel_group_900.json"
+
+[files]
+synth = "build/channel_group_900/synth/synth.v"
+def = "build/channel_group_900/final/final.def"
+gds = "build/channel_group_900/final/final.gds"
+
+# The grade keeps the release 1.0 partition's ports, pin shapes, pin order
+# and outline, so that the top keeps its floorplan.
+[frozen]
+start = "build/channel_group/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "logic, placement and clock_tree are left out because the grade is synthesized from its own sources and placed and clocked again; equiv compares its netlist with its RTL and rtl the final netlist"
+
+# Power at TT on the workload, no higher than release 1.0's 23.9 mW, for
+# which the chip's supply and drop were planned
+[[goal]]
+figure = "power_mw"
+max = 23.9
+
+# Faults of the configuration slave's decode, registered a cycle ahead of the
+# request, and of the macro clock gates of release 1.2, each planted in the
+# grade's copy of the sources
+[[fault]]
+name = "sg_decode_swapped"
+build = "patch -s -p1 -d build/speed_900/source < tests/faults/sg_decode_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "sg_write_flag_dropped"
+build = "patch -s -p1 -d build/speed_900/source < tests/faults/sg_write_flag_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_write_gate_closed"
+build = "patch -s -p1 -d build/speed_900/source < tests/faults/lp_write_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_write_gate_open"
+build = "patch -s -p1 -d build/speed_900/source < tests/faults/lp_write_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_record_gate_open"
+build = "patch -s -p1 -d build/speed_900/source < tests/faults/lp_record_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_record_gate_on_write"
+build = "patch -s -p1 -d build/speed_900/source < tests/faults/lp_record_gate_on_write.patch"
+fails = "bench"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/speed_900/channel_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/speed_900/channel_group.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and again along the clock tree"
+
+# Port budgets, derived in the functional SDC from the top's registers
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_epoch"
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.850]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.556]
+output_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the configuration bus carries byte offsets of 32-bit registers, so the two low address bits select nothing"
