@@ -168,9 +168,9 @@ early-top: $(TOP_SYNTH_DIR)/synth.v views-group
 
 check-constraints:
 	env PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit tests/scripts/constraints.tcl
-	for level in $(GROUP) $(TOP_LEVEL); do \
-		env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$$level sta -no_init -exit tests/scripts/sdc_load.tcl || exit 1; \
-	done
+	for level in $(GROUP) $(TOP_LEVEL); do for folder in constraints constraints/speed_900; do \
+		env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$$level SDC_DIR=$$folder sta -no_init -exit tests/scripts/sdc_load.tcl || exit 1; \
+	done; done
 
 check-scripts: SCRIPT := tests/scripts/floorplan.tcl
 check-scripts: check-constraints $(PLACE_DIR)/5_detail.odb

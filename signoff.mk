@@ -82,10 +82,11 @@ scan-shift:
 		$(CELL_LIBERTY) $(MACRO_MODELS) --work $(CHECKS_DIR)/scan_shift/$(TOP_LEVEL) | tee $(CHECKS_DIR)/scan_shift/$(TOP_LEVEL).log
 
 # Four-state reset of the top-level RTL
+XCHECK_SOURCE ?= $(ECO_SOURCE)
 
 reset-xcheck:
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck
-	python3 scripts/reset_xcheck.py --design designs/$(TOP_SHIP).json --bench $(ECO_SOURCE)/tests/reset_xcheck/reset_xcheck_tb.sv \
+	python3 scripts/reset_xcheck.py --design designs/$(TOP_SHIP).json --bench $(XCHECK_SOURCE)/tests/reset_xcheck/reset_xcheck_tb.sv \
 		--model sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
 		--work $(CHECKS_DIR)/reset_xcheck | tee $(CHECKS_DIR)/reset_xcheck/reset_xcheck.log
 scan-shift reset-xcheck: SHELL := /bin/bash -o pipefail
@@ -95,6 +96,7 @@ scan-shift reset-xcheck: export SIMULATE := $(SIMULATE)
 # of its own
 
 FLAT_MODES := func shift
+SDC_DIR ?= constraints
 FLAT_CORNERS := SS FF TT
 
 # A placed top gets its wires estimated first, as its SPEF.
@@ -114,7 +116,7 @@ flat-timing:
 		env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode TOP=$(TOP_LEVEL) PARTITION=$(GROUP) \
 			TOP_NETLIST=$(TOP_CHECK).v TOP_SPEF=$(TOP_CHECK_SPEF) TOP_TREE=$(TOP_CHECK_TREE) \
 			PARTITION_NETLIST=$(GROUP_FINAL).v PARTITION_SPEF=$(GROUP_FINAL).spef \
-			SDC=constraints/$(TOP_LEVEL).$$mode.sdc REPORT=$(CHECKS_DIR)/flat/$${mode}_$$corner.rpt \
+			SDC=$(SDC_DIR)/$(TOP_LEVEL).$$mode.sdc REPORT=$(CHECKS_DIR)/flat/$${mode}_$$corner.rpt \
 			$(TIMER) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
 		grep "^flat_timing:" $(CHECKS_DIR)/flat/$${mode}_$$corner.log \
 			|| { echo "flat_timing: $$mode $$corner did not finish"; tail -5 $(CHECKS_DIR)/flat/$${mode}_$$corner.log; }; \

@@ -64,7 +64,8 @@ endef
 # Top placement: floorplan with the bumps and pins, global and detailed
 # placement, with the partition's views from PARTITION_VIEWS.
 # $(1): the level's folder, $(2): its netlist, $(3): the partition's views,
-# $(4): the folder of its floorplan and global placement scripts
+# $(4): its floorplan script and the scripts that it sources for pins,
+# $(5): its global placement script
 define sg_top_place
 $(1)/%.odb: TOP := $(TOP_LEVEL)
 $(1)/%.odb: SDC := $(SG_TOP_SDC)
@@ -77,17 +78,18 @@ $(1)/%.odb: export PARTITION_VIEWS := $(3)
 $(1)/%.odb: export LAYOUT_HOOKS := $(LAYOUT_HOOKS)
 
 $(1)/floorplan/1_floorplan.sha: $(2) $(3)/$(GROUP).lef $(3)/$(GROUP)_slow.lib $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/timing.tcl \
-	$(SG_CONSTRAINTS) $(addprefix $(4)/,floorplan.tcl) $(addprefix $(TOP_FLOW)/,scan_swap.tcl pdn.tcl bumps.tcl pins.tcl)
+	$(SG_CONSTRAINTS) $(4) $(addprefix $(TOP_FLOW)/,scan_swap.tcl pdn.tcl bumps.tcl)
 $(1)/floorplan/1_floorplan.odb: $(1)/floorplan/1_floorplan.sha
 	$$(layout_stage)
 	@cat $(1)/reports/floorplan.rpt
-$(1)/floorplan/1_floorplan.odb: SCRIPT := $(4)/floorplan.tcl
+$(1)/floorplan/1_floorplan.odb: SCRIPT := $(firstword $(4))
+$(1)/floorplan/1_floorplan.odb: export RELEASE_DEF := $(TOP_FINAL_DIR)/final.def
 
-$(1)/place/2_global.sha: $(1)/floorplan/1_floorplan.odb $(4)/global.tcl $(TOP_FLOW)/scan_stitch.tcl \
+$(1)/place/2_global.sha: $(1)/floorplan/1_floorplan.odb $(5) $(TOP_FLOW)/scan_stitch.tcl \
 	$(3)/$(GROUP)_slow.lib $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/timing.tcl $(SG_CONSTRAINTS)
 $(1)/place/2_global.odb: $(1)/place/2_global.sha
 	$$(layout_stage)
-$(1)/place/2_global.odb: SCRIPT := $(4)/global.tcl
+$(1)/place/2_global.odb: SCRIPT := $(5)
 $(1)/place/2_global.odb: STAGE_IN := $(1)/floorplan/1_floorplan
 
 $(1)/place/3_detail.sha: $(1)/place/2_global.odb $(TOP_FLOW)/detail.tcl $(3)/$(GROUP)_slow.lib $(TOP_FLOW)/libraries.tcl \
@@ -108,7 +110,7 @@ SG_STUDY_GROUP := $(SG_STUDY)/$(GROUP)
 SG_STUDY_TOP := $(SG_STUDY)/$(TOP_LEVEL)
 
 $(eval $(call sg_group_place,$(SG_STUDY_GROUP),$(LP_SYNTH_DIR)/synth.v,$(LP_FLOW)/floorplan.tcl,$(LP_FLOW)/place.tcl))
-$(eval $(call sg_top_place,$(SG_STUDY_TOP),$(ECO_SYNTH_DIR)/synth.v,$(LP_VIEWS_DIR),$(TOP_FLOW)))
+$(eval $(call sg_top_place,$(SG_STUDY_TOP),$(ECO_SYNTH_DIR)/synth.v,$(LP_VIEWS_DIR),$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl,$(TOP_FLOW)/global.tcl))
 
 .PHONY: study-900 study-900-group study-900-top
 study-900-group: $(SG_STUDY_GROUP)/reports/path_classes.rpt
@@ -140,13 +142,20 @@ SG_TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 .PHONY: sg-source sg-synth sg-place sg-cts sg-route sg-final sg-views sg-equivalence \
 	sg-top-synth sg-top-place sg-top-cts sg-top-route sg-top-final
 
-$(SG_SOURCE)/inputs.sha: $(SG_PATCHES) $(ECO_ORIGINALS)
+# The grade's extra testbench is the testbench with its reset sweep stepped
+# by the run's core period, so that at 1.111 ns no core cycle of a transfer
+# is skipped (the testbench steps it by 1.25 ns).
+SG_SWEEP_PATCH := speed_900/reset_sweep.patch
+
+$(SG_SOURCE)/inputs.sha: $(SG_PATCHES) $(SG_SWEEP_PATCH) $(ECO_ORIGINALS)
 $(SG_SOURCE)/applied: $(SG_SOURCE)/inputs.sha
 	rm -rf $(SG_SOURCE)/rtl $(SG_SOURCE)/model $(SG_SOURCE)/tb $(SG_SOURCE)/tests
 	mkdir -p $(SG_SOURCE)/tests
 	cp -r rtl model tb $(SG_SOURCE)/
 	cp -r tests/reset_xcheck $(SG_SOURCE)/tests/
 	for patch in $(SG_PATCHES); do patch -s -p1 -d $(SG_SOURCE) < $$patch || exit 1; done
+	cp $(SG_SOURCE)/tb/propagation_emulator_tb.sv $(SG_SOURCE)/tb/reset_sweep_tb.sv
+	patch -s -p1 -d $(SG_SOURCE) < $(SG_SWEEP_PATCH)
 	@touch $@
 
 $(sort $(filter $(SG_SOURCE)/%,$(SG_GROUP_FILES) $(SG_TOP_FILES))): $(SG_SOURCE)/applied ;
@@ -307,15 +316,15 @@ $(SG_TOP_SYNTH_DIR)/synth.v: export HARDENED_VIEWS := $(SG_VIEWS_DIR)
 
 sg-top-synth: $(SG_TOP_SYNTH_DIR)/synth.v
 
-$(eval $(call sg_top_place,$(SG_TOP_DIR),$(SG_TOP_SYNTH_DIR)/synth.v,$(SG_VIEWS_DIR),$(TOP_FLOW)))
+$(eval $(call sg_top_place,$(SG_TOP_DIR),$(SG_TOP_SYNTH_DIR)/synth.v,$(SG_VIEWS_DIR),$(SG_TOP_FLOW)/floorplan.tcl $(SG_TOP_FLOW)/pins.tcl $(TOP_FINAL_DIR)/final.def,$(TOP_FLOW)/global.tcl))
 
 sg-top-place: $(SG_TOP_DIR)/place/3_detail.odb
 
-$(SG_TOP_ROUTE_DIR)/4_cts.sha: $(SG_TOP_DIR)/place/3_detail.odb $(TOP_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl $(SG_TOP_BACKEND)
+$(SG_TOP_ROUTE_DIR)/4_cts.sha: $(SG_TOP_DIR)/place/3_detail.odb $(SG_TOP_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl $(SG_TOP_BACKEND)
 $(SG_TOP_ROUTE_DIR)/4_cts.odb: $(SG_TOP_ROUTE_DIR)/4_cts.sha
 	$(layout_stage)
 	@cat $(SG_TOP_REPORTS)/4_cts_summary.rpt $(SG_TOP_REPORTS)/4_cts_clock_tree.rpt
-$(SG_TOP_ROUTE_DIR)/4_cts.odb: SCRIPT := $(TOP_FLOW)/cts.tcl
+$(SG_TOP_ROUTE_DIR)/4_cts.odb: SCRIPT := $(SG_TOP_FLOW)/cts.tcl
 $(SG_TOP_ROUTE_DIR)/4_cts.odb: STAGE_IN := $(SG_TOP_DIR)/place/3_detail
 
 sg-top-cts: $(SG_TOP_ROUTE_DIR)/4_cts.odb
@@ -367,3 +376,123 @@ $(SG_TOP_REPORTS)/path_classes.rpt: $(SG_TOP_DIR)/place/3_detail.odb scripts/pat
 
 sg-classes: $(SG_REPORTS)/path_classes.rpt
 sg-top-classes: $(SG_TOP_REPORTS)/path_classes.rpt
+
+# Own checks of the grade
+# The checks that take the levels by variable run again with the grade's
+# levels and constraints; the layout checks below read their databases
+# directly.
+SG_OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split check-sg-floorplan check-sg-clock-layers \
+	check-sg-clock-slew check-sg-top-floorplan check-sg-top-clock-layers check-sg-top-clock-slew
+SG_CHECK_VARIABLES := GROUP_FINAL=$(SG_FINAL_DIR)/final TOP_FINAL=$(SG_TOP_FINAL_DIR)/final TOP_SHIP=$(SG_TOP_NAME) \
+	GROUP_SIGNOFF=$(SG_GROUP_NAME) CHECKS_DIR=$(BUILD)/checks/900 SDC_DIR=$(SG_SDC_DIR) XCHECK_SOURCE=$(SG_SOURCE)
+SG_EXISTING := $(SG_PLACE_DIR)/5_detail.odb $(SG_FINAL_DIR)/final.odb $(SG_TOP_DIR)/place/3_detail.odb \
+	$(SG_TOP_FINAL_DIR)/final.odb $(SG_VIEW_FILES)
+
+.PHONY: own-checks-900 check-sg-floorplan check-sg-clock-layers check-sg-clock-slew check-sg-top-floorplan \
+	check-sg-top-clock-layers check-sg-top-clock-slew
+
+own-checks-900:
+	@failed=""; \
+	for check in $(SG_OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING) $(SG_EXISTING)) \
+			$(SG_CHECK_VARIABLES) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks of the 900 MHz grade failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+reset-xcheck: $(SG_SOURCE)/applied
+
+check-sg-floorplan: SCRIPT := scripts/check_floorplan.tcl
+check-sg-floorplan: PLACED := $(SG_PLACE_DIR)/5_detail.odb
+check-sg-floorplan: NETLIST := $(SG_PLACE_DIR)/3_scan.def
+check-sg-floorplan: $(SG_PLACE_DIR)/5_detail.odb
+	$(layout_check)
+
+check-sg-clock-layers: $(SG_FINAL_DIR)/final.odb
+	env ROUTED=$(SG_FINAL_DIR)/final.odb REPORT=$(SG_REPORTS)/clock_layers.rpt \
+		$(ROUTER) scripts/clock_trunk_layers.tcl
+
+check-sg-clock-slew: $(SG_FINAL_DIR)/final.odb
+	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+		env PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(SG_FINAL_DIR)/final.odb SPEF=$(SG_FINAL_DIR)/final.spef SDC_DIR=$(SG_SDC_DIR) \
+			CORNER=$$corner MODE=$$mode REPORT=$(SG_REPORTS)/clock_slew_$${mode}_$$corner.rpt \
+			$(ROUTER) scripts/clock_slew.tcl > $(SG_REPORTS)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
+		tail -1 $(SG_REPORTS)/clock_slew_$${mode}_$$corner.rpt; \
+	done; done; exit $$status
+
+check-sg-top-floorplan: SCRIPT := scripts/check_top_floorplan.tcl
+check-sg-top-floorplan: PLACED := $(SG_TOP_DIR)/place/3_detail.odb
+check-sg-top-floorplan: $(SG_TOP_DIR)/place/3_detail.odb
+	$(layout_check)
+
+check-sg-top-clock-layers: $(SG_TOP_FINAL_DIR)/final.odb
+	@mkdir -p $(SG_TOP_REPORTS)
+	env ROUTED=$(SG_TOP_FINAL_DIR)/final.odb REPORT=$(SG_TOP_REPORTS)/clock_layers.rpt \
+		$(ROUTER) scripts/clock_trunk_layers.tcl
+
+check-sg-top-clock-slew: $(SG_TOP_FINAL_DIR)/final.odb $(SG_VIEW_FILES)
+	@mkdir -p $(SG_TOP_REPORTS)
+	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+		env PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(SG_TOP_FINAL_DIR)/final.odb SPEF=$(SG_TOP_FINAL_DIR)/final.spef SDC_DIR=$(SG_SDC_DIR) \
+			PARTITION_VIEWS=$(SG_VIEWS_DIR) CORNER=$$corner MODE=$$mode REPORT=$(SG_TOP_REPORTS)/clock_slew_$${mode}_$$corner.rpt \
+			$(ROUTER) scripts/clock_slew.tcl > $(SG_TOP_REPORTS)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
+		tail -1 $(SG_TOP_REPORTS)/clock_slew_$${mode}_$$corner.rpt; \
+	done; done; exit $$status
+
+# Sign-off configuration of the top, from the partition's run
+.PHONY: grade900-config check-grade900-config
+grade900-config: $(BUILD)/signoff/$(SG_GROUP_NAME)/report.json scripts/grade900_top_config.py
+	python3 scripts/grade900_top_config.py --out signoff/$(SG_TOP_NAME).toml
+
+check-grade900-config: $(BUILD)/signoff/$(SG_GROUP_NAME)/report.json scripts/grade900_top_config.py
+	@mkdir -p $(SG_TOP_DIR)
+	python3 scripts/grade900_top_config.py --out $(SG_TOP_DIR)/config.toml
+	diff signoff/$(SG_TOP_NAME).toml $(SG_TOP_DIR)/config.toml
+
+# Power by unit and by class of the grade's partition and of release 1.2's,
+# from their sign-off power runs
+.PHONY: power-breakdown-900
+SG_CELL_LEFS := $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeram_256x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+power-breakdown-900:
+	@for name in $(SG_GROUP_NAME) $(LP_NAME); do \
+		python3 scripts/power_breakdown.py --netlist $(BUILD)/$$name/final/final.v $(SG_CELL_LEFS) \
+			--instances $(BUILD)/signoff/$$name/power/instances.tsv --activity $(BUILD)/signoff/$$name/activity/activity.tcl \
+			--macro-mw fakeregfile_128x64=1.5 --macro-mw fakeram_256x64=0.8 --title "$$name" \
+			> $(BUILD)/$$name/reports/power_breakdown.rst || exit 1; \
+		echo "power breakdown: $(BUILD)/$$name/reports/power_breakdown.rst"; \
+	done
+
+# Pictures of the grade's routed levels
+.PHONY: picture-900
+picture-900: $(SG_FINAL_DIR)/final.odb $(SG_TOP_FINAL_DIR)/final.odb
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SG_FINAL_DIR)/final.def \
+		PICTURE=runs/$(SG_GROUP_NAME).png $(PIN) openroad -no_init -exit $(LP_FLOW)/picture.tcl > $(SG_REPORTS)/picture.log 2>&1 \
+		|| { tail -20 $(SG_REPORTS)/picture.log; exit 1; }
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(SG_VIEWS_DIR)/$(GROUP).lef DEF=$(SG_TOP_FINAL_DIR)/final.def \
+		PICTURE=runs/$(SG_TOP_NAME).png $(PIN) openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(SG_TOP_REPORTS)/picture.log 2>&1 \
+		|| { tail -20 $(SG_TOP_REPORTS)/picture.log; exit 1; }
+
+# The routed top timed once with the specification's absolute west and east
+# budgets, flat across the hierarchy at SS
+.PHONY: absolute-budgets-900
+absolute-budgets-900: $(SG_TOP_FINAL_DIR)/final.odb $(SG_FINAL_DIR)/final.odb
+	@mkdir -p $(BUILD)/checks/900/flat
+	env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS MODE=func TOP=$(TOP_LEVEL) PARTITION=$(GROUP) \
+		TOP_NETLIST=$(SG_TOP_FINAL_DIR)/final.v TOP_SPEF=$(SG_TOP_FINAL_DIR)/final.spef TOP_TREE=built \
+		PARTITION_NETLIST=$(SG_FINAL_DIR)/final.v PARTITION_SPEF=$(SG_FINAL_DIR)/final.spef \
+		SDC=$(SG_SDC_DIR)/checks/absolute_budgets.sdc REPORT=$(BUILD)/checks/900/flat/absolute_budgets_SS.rpt \
+		$(TIMER) scripts/flat_timing.tcl > $(BUILD)/checks/900/flat/absolute_budgets_SS.log 2>&1 \
+		|| { tail -5 $(BUILD)/checks/900/flat/absolute_budgets_SS.log; exit 1; }
+	@grep "^flat_timing:" $(BUILD)/checks/900/flat/absolute_budgets_SS.log
+
+# The partition's port budgets as the routed top needs them, flat across the
+# hierarchy at SS
+.PHONY: port-budgets-900
+port-budgets-900: $(SG_TOP_FINAL_DIR)/final.odb $(SG_FINAL_DIR)/final.odb
+	env PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(SG_TOP_FINAL_DIR)/final.v TOP_SPEF=$(SG_TOP_FINAL_DIR)/final.spef \
+		PARTITION_NETLIST=$(SG_FINAL_DIR)/final.v PARTITION_SPEF=$(SG_FINAL_DIR)/final.spef SDC=$(SG_TOP_SDC) \
+		REPORT=$(SG_TOP_REPORTS)/port_budgets.rpt $(TIMER) scripts/port_budgets.tcl > $(SG_TOP_REPORTS)/port_budgets.log 2>&1 \
+		|| { tail -5 $(SG_TOP_REPORTS)/port_budgets.log; exit 1; }
+	@cat $(SG_TOP_REPORTS)/port_budgets.rpt

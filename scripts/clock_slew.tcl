@@ -34,7 +34,8 @@ if {[ord::get_db_block] eq "NULL"} {
     set SIGNOFF_CORNER $corner
     set SIGNOFF_ROLE $role
     set clock_tree_built 1
-    read_sdc constraints/[[ord::get_db_block] getName].$mode.sdc
+    set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+    read_sdc $sdc_dir/[[ord::get_db_block] getName].$mode.sdc
     read_spef $::env(SPEF)
     set_propagated_clock [all_clocks]
 }

@@ -28,6 +28,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", default="signoff/propagation_emulator_eco1.toml")
     parser.add_argument("--partition-report", default=PARTITION_RUN)
+    parser.add_argument("--design", default="designs/propagation_emulator_900.json")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -80,6 +81,22 @@ max = 197.4
                    'name = "sg_request_with_capture"\n'
                    'build = "patch -s -p1 -d build/speed_900/source < tests/faults/sg_request_with_capture.patch"\n'
                    'fails = "bench"\n\n')
+
+    # The testbench's reset sweep stepped by the core period
+    with open(args.design) as stream:
+        bench_files = json.load(stream)["bench"]["files"]
+    sweep_files = [name.replace("tb/propagation_emulator_tb.sv", "tb/reset_sweep_tb.sv") for name in bench_files]
+    if sweep_files == bench_files:
+        fail(f"{args.design} names no testbench to replace")
+    text = replace(text, '[[mode]]\nname = "func"',
+                   "# The testbench's reset sweep stepped by the core period: the testbench\n"
+                   "# steps it by 1.25 ns, which at 1.111 ns skips core cycles 17 and 26 of a\n"
+                   "# register transfer\n"
+                   "[[extra_bench]]\n"
+                   'top = "reset_sweep_tb"\n'
+                   f"files = [{', '.join(json.dumps(name) for name in sweep_files)}]\n"
+                   'plusargs = ["+test=reset_sweep"]\n\n'
+                   '[[mode]]\nname = "func"')
 
     # Constraints, partition views and power
     for mode in ("func", "shift"):

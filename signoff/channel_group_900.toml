@@ -54,6 +54,14 @@ name = "lp_record_gate_on_write"
 build = "patch -s -p1 -d build/speed_900/source < tests/faults/lp_record_gate_on_write.patch"
 fails = "bench"
 
+# The testbench's reset sweep stepped by the core period: the testbench
+# steps it by 1.25 ns, which at 1.111 ns skips core cycles 17 and 26 of a
+# register transfer
+[[extra_bench]]
+top = "reset_sweep_tb"
+files = ["build/speed_900/source/rtl/synchronizer.sv", "build/speed_900/source/rtl/reset_synchronizer.sv", "build/speed_900/source/rtl/input_spine.sv", "build/speed_900/source/rtl/epoch_timer.sv", "build/speed_900/source/rtl/register_port.sv", "build/speed_900/source/rtl/band_combiner.sv", "build/speed_900/source/rtl/propagation_emulator.sv", "build/speed_900/source/model/propagation_model.sv", "build/speed_900/source/tb/reset_sweep_tb.sv"]
+plusargs = ["+test=reset_sweep"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/speed_900/channel_group.func.sdc"]
@@ -88,11 +96,11 @@ input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.725]
 
 [[timing.port]]
 name = "rst_n"
@@ -101,7 +109,7 @@ input_ns = [0.0, 0.450]
 [[timing.port]]
 name = "cfg_*"
 input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.850]
+output_ns = [0.0, 0.875]
 
 [[timing.port]]
 name = "scan_*"

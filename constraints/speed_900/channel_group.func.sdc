@@ -22,25 +22,26 @@ source [file join [file dirname [info script]] .. transition.tcl]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# The budgets follow the top at the slow corner, counted like these from the
-# mean clock arrival. They start from the routed 800 MHz top's figures, since
-# the top keeps its floorplan and its wires: the spine's mid stage reaches the
-# farthest group's inputs 607 ps after the mean arrival and the register port
-# reaches group 5's configuration bus at 611 ps (650 ps each, as the partition
-# takes them into registers at once), the synchronized reset arrives by
-# 416 ps (450 ps), the strobe's copy beside each group gets 250 ps, and the
-# top needs 533 ps behind out_* and 804 ps behind cfg_ack (600 and 850 ps).
-# The 900 MHz top's own figures replace them once it is routed.
+# The budgets follow the routed 900 MHz top at SS, counted like these from
+# the mean clock arrival at each group's registers (scripts/port_budgets.tcl,
+# flat across the hierarchy). The spine brings in_* to group 7 by 553 ps and
+# the register port the configuration bus to group 3 by 633 ps; the partition
+# takes both into registers at once. The synchronized reset arrives by
+# 389 ps, and the strobe's copy beside each group by 244 ps, so in_epoch keeps
+# most of the cycle for the ramp and slot state. Behind the outputs the top
+# needs 688 ps to bring out_* of group 7 to the hub's input registers and
+# 849 ps to bring cfg_ack of group 7 to the register port, setup and
+# uncertainty included.
 # Hold gets no credit for the top's clock to output.
 
 # West edge
-set_input_delay {*}$outside -max 650 [get_ports {in_valid in_slot[*] in_sample[*]}]
+set_input_delay {*}$outside -max 600 [get_ports {in_valid in_slot[*] in_sample[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_slot[*] in_sample[*]}]
 set_input_delay {*}$outside -max 250 [get_ports in_epoch]
 set_input_delay {*}$outside -min 0 [get_ports in_epoch]
 
 # East edge
-set_output_delay {*}$outside -max 600 [get_ports {out_valid out_band[*] out_sample[*]}]
+set_output_delay {*}$outside -max 725 [get_ports {out_valid out_band[*] out_sample[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_band[*] out_sample[*]}]
 
 # South edge: reset and configuration bus
@@ -48,7 +49,7 @@ set_input_delay {*}$outside -max 450 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside -max 650 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
-set_output_delay {*}$outside -max 850 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$outside -max 875 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # South edge: scan, unused in this mode, at half the cycle each way

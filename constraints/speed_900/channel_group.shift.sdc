@@ -22,13 +22,13 @@ set outside [at_mean_arrival clk_core]
 # The functional ports keep the budgets of the functional mode.
 
 # West edge
-set_input_delay {*}$outside -max 650 [get_ports {in_valid in_slot[*] in_sample[*]}]
+set_input_delay {*}$outside -max 600 [get_ports {in_valid in_slot[*] in_sample[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_slot[*] in_sample[*]}]
 set_input_delay {*}$outside -max 250 [get_ports in_epoch]
 set_input_delay {*}$outside -min 0 [get_ports in_epoch]
 
 # East edge
-set_output_delay {*}$outside -max 600 [get_ports {out_valid out_band[*] out_sample[*]}]
+set_output_delay {*}$outside -max 725 [get_ports {out_valid out_band[*] out_sample[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_band[*] out_sample[*]}]
 
 # South edge: reset and configuration bus
@@ -36,7 +36,7 @@ set_input_delay {*}$outside -max 450 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside -max 650 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_run}]
-set_output_delay {*}$outside -max 850 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$outside -max 875 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # South edge: scan chains, which cross the top from its own pins

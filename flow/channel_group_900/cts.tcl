@@ -175,11 +175,50 @@ estimate_parasitics -placement
 
 # Every clock net whose edges come within 10% of the 60 ps limit gets a
 # stronger driver, since routing still adds to its wire. In release 1.2 only
-# the nets that feed the macro buffers came so close; at this grade's tree,
-# leaf and trunk nets did too (62 ps after the tree, 82 ps on the global
-# route's estimate). Two rounds, since a stronger driver loads its own input.
+# the nets that feed the macro buffers came so close. At this grade's tree a
+# net above the leaves drove 14 leaf buffers as well as both register files'
+# clock buffers and write gates, and reached 72 ps on a BUFx24: a net whose
+# driver is already the strongest is split, its half of the loads farther
+# from the driver going to a copy of the driver among them. Three rounds,
+# since a stronger driver or a copy loads the net above.
+proc split_clock_net {net driver} {
+    global block
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $loads]
+    lassign [$driver getLocation] driver_x driver_y
+    set half [expr {[llength $ordered] / 2}]
+    set low [lrange $ordered 0 [expr {$half - 1}]]
+    set high [lrange $ordered $half end]
+    set middle [lindex $ordered $half $axis]
+    set driver_side [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set far [expr {$driver_side < $middle ? $high : $low}]
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy_net
+    }
+    set far_x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+    set far_y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+    $copy setLocation $far_x $far_y
+    $copy setPlacementStatus PLACED
+    return [llength $far]
+}
+
 set stronger {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -195,17 +234,21 @@ for {set round 0} {$round < 2} {incr round} {
                 set worst [expr {max($worst, [get_property $pin slew_max])}]
             }
         }
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || $worst <= 54.0} {
             continue
         }
         set size [lsearch $stronger [string map {_ASAP7_75t_L {}} [[$driver getMaster] getName]]]
-        if {$worst > 54.0 && $size >= 0 && $size < [llength $stronger] - 1} {
+        if {$size >= 0 && $size < [llength $stronger] - 1} {
             set master [[ord::get_db] findMaster [lindex $stronger $size+1]_ASAP7_75t_L]
             puts [format "cts: %s drives %s at %.1f ps, now %s" [$driver getName] [$net getName] $worst [$master getName]]
             $driver swapMaster $master
+        } elseif {$size == [llength $stronger] - 1} {
+            set moved [split_clock_net $net $driver]
+            puts [format "cts: %s drives %s at %.1f ps, %d loads moved to a copy" [$driver getName] [$net getName] $worst $moved]
         }
     }
 }
+detailed_placement
 estimate_parasitics -placement
 repair_design
 

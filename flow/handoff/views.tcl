@@ -123,6 +123,9 @@ set SIGNOFF_CORNER $corner
 set SIGNOFF_ROLE $role
 set clock_tree_built 1
 
+# Constraints folder of the release
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+
 # Constraints for the chip
 # The timer resolves the port budgets of the project's constraints to
 # reference pins, which are right at every corner. The derates and slew
@@ -131,7 +134,7 @@ set clock_tree_built 1
 if {$view eq "sdc"} {
     set mode $::env(MODE)
     set SIGNOFF_MODE $mode
-    read_sdc constraints/$level.$mode.sdc
+    read_sdc $sdc_dir/$level.$mode.sdc
     set_propagated_clock [all_clocks]
     read_spef $::env(SPEF)
     set written $out.written
@@ -143,7 +146,7 @@ if {$view eq "sdc"} {
     file delete $written
     set sdc [open $out w]
     puts $sdc "# $level, $mode mode (times in ps, loads in fF)"
-    puts $sdc "# Written by the timer from constraints/$level.$mode.sdc on the final layout."
+    puts $sdc "# Written by the timer from $sdc_dir/$level.$mode.sdc on the final layout."
     puts $sdc "# Read derate.tcl with SIGNOFF_CORNER set (SS, TT or FF), then transition.tcl."
     puts $sdc ""
     puts $sdc "set_units -time ps -capacitance fF"
@@ -169,11 +172,11 @@ if {$view eq "sdc"} {
 # synchronizers' asynchronous clears, which the timer follows only when told.
 if {$view eq "lib"} {
     set SIGNOFF_MODE func
-    set source [open constraints/$level.func.sdc]
+    set source [open $sdc_dir/$level.func.sdc]
     set kept {}
     foreach line [split [read $source] \n] {
         if {![regexp {^\s*set_driving_cell\s} $line]} {
-            lappend kept [string map [list {[file dirname [info script]]} [file normalize constraints]] $line]
+            lappend kept [string map [list {[file dirname [info script]]} [file normalize $sdc_dir]] $line]
         }
     }
     close $source
