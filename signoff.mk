@@ -43,13 +43,14 @@ EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)
 # cores each; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-# Release 1.0 of both levels, the release 1.1 ECO of the top, then the
-# release 1.2 partition and the top with it. The 1.2 top's configuration
-# takes the partition's power from the partition's run, so the committed
-# file is compared with what that run gives before the top is signed off.
+# Release 1.0 of both levels, the release 1.1 ECO of the top, the release
+# 1.2 partition and the top with it, then both levels of the 900 MHz grade.
+# The 1.2 and 900 MHz tops' configurations take the partition's power from
+# the partition's run, so each committed file is compared with what that run
+# gives before its top is signed off.
 signoff:
 	$(MAKE) -f $(ROOT_MAKEFILE) synth-group place-group final-group views-group synth-top place-top final-top eco-final \
-		lp-final lp-views lp-top
+		lp-final lp-views lp-top sg-final sg-views sg-top-final sg-equivalence
 	@status=0; \
 	$(SIGNOFF) run signoff/$(GROUP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -57,9 +58,13 @@ signoff:
 	$(SIGNOFF) run signoff/$(LP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-release12-config || status=1; \
 	$(SIGNOFF) run signoff/$(LP_TOP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(SG_GROUP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-grade900-config || status=1; \
+	$(SIGNOFF) run signoff/$(SG_TOP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING)) eco-paths || status=1; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks || status=1; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks-lp1 || status=1; \
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks-900 || status=1; \
 	exit $$status
 
 own-checks:

@@ -133,7 +133,7 @@ $(SG_STUDY_TOP)/reports/path_classes.rpt: $(SG_STUDY_TOP)/place/3_detail.odb scr
 # with the release 1.1 patch (band saturation flags, ID 2), the release 1.2
 # patch (macro clock gates) and the grade's timing patch.
 SG_SOURCE := $(SG_DIR)/source
-SG_PATCHES := $(ECO_PATCH) $(LP_PATCH) speed_900/timing.patch
+SG_PATCHES := $(ECO_PATCH) $(LP_PATCH) speed_900/timing.patch speed_900/bench_period.patch
 SG_GROUP_NAME := $(GROUP)_900
 SG_TOP_NAME := $(TOP_LEVEL)_900
 SG_GROUP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(SG_GROUP_NAME).json"))["files"]))')

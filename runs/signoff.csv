@@ -14,6 +14,21 @@ channel_group,setup_slack_ns,0.040544
 channel_group,synth_cells,22937
 channel_group,timed_endpoints,22390
 channel_group,wire_length_um,107465
+channel_group_900,bench_allpass_sections,2
+channel_group_900,bench_channel_rate_msps,225
+channel_group_900,bench_latency_cycles,33
+channel_group_900,cell_area_um2,4031.97
+channel_group_900,core_area_um2,9159.93
+channel_group_900,die_area_um2,9602.93
+channel_group_900,excepted_endpoints,0
+channel_group_900,exceptions,1
+channel_group_900,hold_slack_ns,0.009225
+channel_group_900,period_ns,1.111
+channel_group_900,power_mw,20.0593
+channel_group_900,setup_slack_ns,0.023044
+channel_group_900,synth_cells,22647
+channel_group_900,timed_endpoints,22459
+channel_group_900,wire_length_um,105486
 channel_group_lp1,bench_allpass_sections,2
 channel_group_lp1,bench_channel_rate_msps,200
 channel_group_lp1,bench_latency_cycles,33
