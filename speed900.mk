@@ -345,12 +345,21 @@ $(SG_TOP_ROUTE_DIR)/6_eco.odb: $(SG_TOP_ROUTE_DIR)/6_eco.sha
 $(SG_TOP_ROUTE_DIR)/6_eco.odb: SCRIPT := $(TOP_FLOW)/eco.tcl
 $(SG_TOP_ROUTE_DIR)/6_eco.odb: STAGE_IN := $(SG_TOP_ROUTE_DIR)/5_route
 
-$(SG_TOP_FINAL_DIR)/final.sha: $(SG_TOP_ROUTE_DIR)/6_eco.odb $(TOP_FLOW)/final.tcl $(SG_TOP_BACKEND)
+# Hold repair on the extracted routed database, for what the global route's
+# wire estimates left short of sign-off's extraction
+$(SG_TOP_ROUTE_DIR)/7_hold.sha: $(SG_TOP_ROUTE_DIR)/6_eco.odb $(SG_TOP_FLOW)/hold_eco.tcl $(SG_TOP_BACKEND)
+$(SG_TOP_ROUTE_DIR)/7_hold.odb: $(SG_TOP_ROUTE_DIR)/7_hold.sha
+	$(layout_stage)
+	@cat $(SG_TOP_REPORTS)/7_hold.rpt
+$(SG_TOP_ROUTE_DIR)/7_hold.odb: SCRIPT := $(SG_TOP_FLOW)/hold_eco.tcl
+$(SG_TOP_ROUTE_DIR)/7_hold.odb: STAGE_IN := $(SG_TOP_ROUTE_DIR)/6_eco
+
+$(SG_TOP_FINAL_DIR)/final.sha: $(SG_TOP_ROUTE_DIR)/7_hold.odb $(TOP_FLOW)/final.tcl $(SG_TOP_BACKEND)
 $(SG_TOP_FINAL_DIR)/final.odb: $(SG_TOP_FINAL_DIR)/final.sha
 	$(layout_stage)
 	@cat $(SG_TOP_REPORTS)/final_summary.rpt $(SG_TOP_REPORTS)/final_clock_tree.rpt
 $(SG_TOP_FINAL_DIR)/final.odb: SCRIPT := $(TOP_FLOW)/final.tcl
-$(SG_TOP_FINAL_DIR)/final.odb: STAGE_IN := $(SG_TOP_ROUTE_DIR)/6_eco
+$(SG_TOP_FINAL_DIR)/final.odb: STAGE_IN := $(SG_TOP_ROUTE_DIR)/7_hold
 $(SG_TOP_FINAL_DIR)/final.def $(SG_TOP_FINAL_DIR)/final.v $(SG_TOP_FINAL_DIR)/final.spef: $(SG_TOP_FINAL_DIR)/final.odb ;
 
 $(SG_TOP_FINAL_DIR)/gds.sha: $(SG_TOP_FINAL_DIR)/final.odb $(TOP_FLOW)/stream.py $(SG_VIEWS_DIR)/$(GROUP).lef $(SG_FINAL_DIR)/final.gds
