@@ -538,10 +538,15 @@ first layout of the 900 MHz partition, on their reports.
        it, but the partition's interface description did not state the
        rule and nothing showed that the slave's assertion fires.
      - low
-     - The interface description states the rule, and a fault raises the
-       request with the capture of its access.
-     - Fault ``sg_request_with_capture`` of ``propagation_emulator_900``,
-       caught by the slave's assertion in the bench.
+     - The interface description states the rule, a formal proof on the
+       grade's register port shows it for every input sequence from reset,
+       and a fault raises the request with the capture of its access. An
+       assertion in the slave was tried first and dropped: gate-level runs
+       start from random register states, and it fired at the first clock
+       edge, before the reset had reached the partition.
+     - ``make prove-bus-protocol`` (its test finds the fault's
+       counterexample); fault ``sg_request_with_capture`` of
+       ``propagation_emulator_900``, caught by the testbench.
    * - T8
      - The power goals do not add up: eight partitions at 23.9 mW and the
        top's own 6.9 mW give 198.1 mW, over the top's 197.4 mW. A fixed

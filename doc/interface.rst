@@ -216,6 +216,5 @@ The top's register port drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
 from the cycle before it raises ``cfg_req``, since it captures the access one
 cycle and raises the request the next. The 900 MHz grade's partition relies on
 that: it registers the write flag and the decoded offset a cycle ahead of the
-request, and asserts that they equal the bus whenever it takes a request. A
-top that raises ``cfg_req`` together with a new address must not be used with
-that grade.
+request, so a top that raises ``cfg_req`` together with a new address must not
+be used with that grade.

@@ -47,9 +47,11 @@ and takes no new access until the group's acknowledge has been seen. The
 slave therefore registers the write flag, the offset and its decode a cycle
 ahead of the request, and the request meets only those registers. The answer
 still comes in the cycle after the request, so no port of the partition
-changes its timing in cycles. An assertion in the slave holds the bus to its
-part: whenever a request is taken, the registered write flag and offset are
-those on the bus. The locked bench runs it on every access.
+changes its timing in cycles. The register port's part, that the write flag
+and address stand still in every cycle in which a request is high, is proved
+formally on the grade's register port (``scripts/prove_bus_protocol.py``),
+and a fault that raises the request with the capture of its access fails the
+testbench.
 
 Placement study
 ---------------

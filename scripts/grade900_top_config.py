@@ -76,7 +76,8 @@ max = 197.4
                    "# Faults of the release 1.1 logic and of the register port's part in the\n"
                    "# configuration slave's early decode, each planted in the grade's copy of\n"
                    "# the sources. A request raised with the capture of its access, one cycle\n"
-                   "# early, is caught by the slave's assertion alone.\n"
+                   "# early, meets the previous access's decode, so writes land in the wrong\n"
+                   "# register.\n"
                    "[[fault]]\n"
                    'name = "sg_request_with_capture"\n'
                    'build = "patch -s -p1 -d build/speed_900/source < tests/faults/sg_request_with_capture.patch"\n'
