@@ -28,7 +28,7 @@ endif
 OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split \
 	check-floorplan check-eco-floorplan check-clock-layers check-clock-slew \
 	check-eco-clock-layers check-eco-clock-slew
-OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables power_breakdown compare_wrappers prove_wrappers \
+OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables power_breakdown compare_wrappers prove_wrappers prove_bus_protocol \
 	handoff_compare handoff_readback netlist_diff
 
 # The own checks take the databases as they are: none is rebuilt for them.

@@ -391,13 +391,13 @@ sg-top-classes: $(SG_TOP_REPORTS)/path_classes.rpt
 # levels and constraints; the layout checks below read their databases
 # directly.
 SG_OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split check-sg-floorplan check-sg-clock-layers \
-	check-sg-clock-slew check-sg-top-floorplan check-sg-top-clock-layers check-sg-top-clock-slew
+	check-sg-clock-slew check-sg-top-floorplan check-sg-top-clock-layers check-sg-top-clock-slew prove-bus-protocol
 SG_CHECK_VARIABLES := GROUP_FINAL=$(SG_FINAL_DIR)/final TOP_FINAL=$(SG_TOP_FINAL_DIR)/final TOP_SHIP=$(SG_TOP_NAME) \
 	GROUP_SIGNOFF=$(SG_GROUP_NAME) CHECKS_DIR=$(BUILD)/checks/900 SDC_DIR=$(SG_SDC_DIR) XCHECK_SOURCE=$(SG_SOURCE)
 SG_EXISTING := $(SG_PLACE_DIR)/5_detail.odb $(SG_FINAL_DIR)/final.odb $(SG_TOP_DIR)/place/3_detail.odb \
 	$(SG_TOP_FINAL_DIR)/final.odb $(SG_VIEW_FILES)
 
-.PHONY: own-checks-900 check-sg-floorplan check-sg-clock-layers check-sg-clock-slew check-sg-top-floorplan \
+.PHONY: own-checks-900 prove-bus-protocol check-sg-floorplan check-sg-clock-layers check-sg-clock-slew check-sg-top-floorplan \
 	check-sg-top-clock-layers check-sg-top-clock-slew
 
 own-checks-900:
@@ -411,6 +411,15 @@ own-checks-900:
 	[ -z "$$failed" ]
 
 reset-xcheck: $(SG_SOURCE)/applied
+
+# The register port holds the configuration bus still while a request is
+# high, which the grade's early decode in the partition relies on: proved
+# formally on the grade's register port
+prove-bus-protocol: $(SG_SOURCE)/applied
+	@mkdir -p $(BUILD)/checks/900/bus_protocol
+	$(PIN) python3 scripts/prove_bus_protocol.py --rtl $(SG_SOURCE)/rtl --work $(BUILD)/checks/900/bus_protocol/formal \
+		| tee $(BUILD)/checks/900/bus_protocol/prove_bus_protocol.log
+prove-bus-protocol: SHELL := /bin/bash -o pipefail
 
 check-sg-floorplan: SCRIPT := scripts/check_floorplan.tcl
 check-sg-floorplan: PLACED := $(SG_PLACE_DIR)/5_detail.odb
