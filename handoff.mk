@@ -70,9 +70,11 @@ HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_NETLISTS) $(HANDOFF_LEF
 
 .PHONY: handoff handoff-views handoff-check handoff-readback handoff-compare test-handoff
 
-# The final stages and the GDS merges must have finished, the top's copies
-# must be the release 1.1 files that its stamp holds, and the databases must
-# not change while the views are written.
+# The final stages and the GDS merges must have finished, the top's final
+# stage must hold HANDOFF_TOP_STAGE_INPUTS in its stamp (release 1.2: its
+# copies are the release 1.1 files; 900 MHz grade: its hold ECO's database),
+# and the databases must not change while the views are written.
+HANDOFF_TOP_STAGE_INPUTS = $(foreach suffix,.odb .def .v .spef,$(call final_of,$(TOP_LEVEL))$(suffix))
 handoff:
 	@mkdir -p $(HANDOFF_LOGS)
 	@for final in $(foreach level,$(HANDOFF_LEVELS),$(dir $(call final_of,$(level)))); do \
@@ -84,7 +86,7 @@ handoff:
 	python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $(dir $(call final_of,$(TOP_LEVEL)))gds.sha \
 		--output $(call final_of,$(TOP_LEVEL)).gds --input $(call final_of,$(GROUP)).gds --input $(HANDOFF_PARTITION_LEF)
 	python3 $(HANDOFF_FLOW)/manifest.py stage --stamp $(dir $(call final_of,$(TOP_LEVEL)))final.sha \
-		--output $(call final_of,$(TOP_LEVEL)).odb $(foreach suffix,.odb .def .v .spef,--input $(call final_of,$(TOP_LEVEL))$(suffix))
+		--output $(call final_of,$(TOP_LEVEL)).odb $(addprefix --input ,$(HANDOFF_TOP_STAGE_INPUTS))
 	@sha256sum $(sort $(HANDOFF_FINAL) $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 		$(call HANDOFF_SPEF_SOURCE,$(level),$(corner))))) > $(HANDOFF_LOGS)/databases.sha256
 	$(HANDOFF_SUBMAKE) handoff-views
@@ -337,7 +339,7 @@ handoff-900:
 	$(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory HANDOFF_RELEASE=1.3 HANDOFF_PARTITION=$(GROUP)_900 \
 		HANDOFF_TOP=$(TOP_LEVEL)_900 HANDOFF_DIR=$(BUILD)/handoff_900 HANDOFF_SDC_DIR=constraints/speed_900 \
 		HANDOFF_OWN_CHECKS=own-checks-900 HANDOFF_CHECKS_DIR=$(BUILD)/checks/900 HANDOFF_PARTITION_PREFIX=check-sg- \
-		HANDOFF_TOP_PREFIX=check-sg-top- handoff handoff-check
+		HANDOFF_TOP_PREFIX=check-sg-top- HANDOFF_TOP_STAGE_INPUTS=$(SG_TOP_ROUTE_DIR)/7_hold.odb handoff handoff-check
 
 # Tests of the checks
 test-handoff:
