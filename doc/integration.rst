@@ -265,6 +265,67 @@ database, the command and the sha256 of each file.
      -
      - commit, source, command and sha256 of each file
 
+900 MHz speed grade
+-------------------
+
+Release 1.3 is a faster grade of the same block: ``clk_core`` at 1,111 ps
+(900 MHz, 225 MS/s a channel), with the function, register map, latency in
+cycles, ports, pin shapes, outline, bumps and floorplan of release 1.2. Both
+levels are laid out anew, so the GDS, netlists, parasitics, timing views and
+power are its own (run record "Release 1.3: 900 MHz speed grade"). A chip
+built for release 1.2 takes it in the same footprint with the clock and the
+budgets below.
+
+======== ============= ============= ============================ ================
+clock    ``func``      ``shift``     setup uncertainty            hold uncertainty
+======== ============= ============= ============================ ================
+clk_core 1,111 ps      10,000 ps     33.3 ps (300 ps in shift)    10 ps
+clk_reg  10,000 ps     10,000 ps     300 ps                       10 ps
+======== ============= ============= ============================ ================
+
+The west and east budgets keep their shares of the core period, so the chip
+gets less time than at 800 MHz. The register port, the scan ports and the
+resets keep their budgets, and the reset and crossing bounds of one core cycle
+shrink to 1,111 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min and max (ps)
+     - output delay, min and max (ps)
+   * - ``lane_valid``, ``lane_slot``, ``lane_sample``
+     - clk_core
+     - 0 and 444
+     -
+   * - ``epoch_strobe``
+     - clk_core
+     - 0 and 604
+     -
+   * - ``band_valid``, ``band_sample``
+     - clk_core
+     -
+     - 0 and 556
+   * - ``reg_*``, ``scan_*``, resets
+     - as above
+     - as above
+     - as above
+
+The top was also timed with the 800 MHz absolute budgets (500, 680 and
+625 ps) and met them at SS, so a chip that keeps its neighbours' 800 MHz
+timing still closes against this grade (run record, section "Worst paths").
+
+Power on the workload at TT is 167.1 mW for the block, of which each
+partition draws 20.06 mW, against 153.3 mW in release 1.2 and the 197.4 mW
+that the supply was planned for. The static drop is 0.66% at the top and
+0.38% in a partition, against the 2.0% and 0.9% shares.
+
+``make handoff-900`` writes the grade's views into ``build/handoff_900/``,
+with the same contents and manifest as the release views above, from the
+grade's final databases and its constraints in ``constraints/speed_900``, and
+reads them back and compares the models with the routed layouts.
+
 Estimates and open points
 -------------------------
 

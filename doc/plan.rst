@@ -626,3 +626,25 @@ repairs of the timing-driven placement, which buffered from the wire
 estimates of an unfinished placement, and gives the slack of the paths that
 do not bind to smaller cells of the RVT flavour. The partition and the top
 with it each have a sign-off configuration of their own.
+
+Release 1.3: 900 MHz speed grade
+--------------------------------
+
+Release 1.3 is a faster grade of the block: ``clk_core`` at 1.111 ns with
+33.3 ps of setup uncertainty, 225 MS/s a channel, with the function of
+release 1.2, its latency of 33 cycles and its footprint (the partition's
+outline and pins, the top's die, floorplan and pins). Both levels are laid
+out again as ``channel_group_900`` and ``propagation_emulator_900`` at the
+end-of-life margins above. The west and east budgets keep their shares of the
+period (444, 604 and 556 ps), and the partition's budgets follow the 900 MHz
+top (section "Timing budget" counts them the same way): 600 ps for
+``in_*``, 250 ps for ``in_epoch``, 450 ps for ``rst_n``, 650 ps for the
+configuration bus in, 725 ps for ``out_*`` and 875 ps for ``cfg_ack`` and
+``cfg_rdata`` out. Power at TT on the workload is at most 23.9 mW a
+partition and 197.4 mW for the block.
+
+The one change to the RTL is in the configuration slave: it registers the
+bus's write flag and offset, with the offset decoded, a cycle ahead of the
+request, which the register port allows because it holds the bus from the
+cycle before it raises the request. The answer keeps its cycle. The plan of
+the work is "900 MHz speed grade, release 1.3".

@@ -379,3 +379,23 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,011 and 2,027.5
      - 25,851 and 16,171
+   * - :doc:`release_1_3_speed_grade`, placement study
+     - both, release 1.2 netlists at 1.111 ns
+     - placed with the grade's constraints, path classes at SS
+     - -19.5 and +90.6
+     - -163.0 and 0
+     - 12.8 and 15.6
+     - not recorded
+     - not routed
+     - 5,169 um2 design area and 78,876 um2 design area
+     - not counted
+   * - :doc:`release_1_3_speed_grade`
+     - both, 900 MHz grade
+     - both levels to GDS at 1.111 ns, SIGNOFF PASS for both configurations with ``--record``
+     - 23.0 and 87.6
+     - 0
+     - 9.2 and 7.3
+     - 0
+     - 0
+     - 4,032 and 2,038.7
+     - 25,930 and 16,323

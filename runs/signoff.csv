@@ -62,6 +62,23 @@ propagation_emulator,setup_slack_ns,0.124175
 propagation_emulator,synth_cells,7314
 propagation_emulator,timed_endpoints,9539
 propagation_emulator,wire_length_um,233028
+propagation_emulator_900,bench_allpass_sections,2
+propagation_emulator_900,bench_channel_rate_msps,225
+propagation_emulator_900,bench_latency_cycles,33
+propagation_emulator_900,cell_area_um2,2038.68
+propagation_emulator_900,core_area_um2,118249
+propagation_emulator_900,die_area_um2,118249
+propagation_emulator_900,excepted_endpoints,5821
+propagation_emulator_900,exceptions,21
+propagation_emulator_900,hold_slack_ns,0.007286
+propagation_emulator_900,latency_headroom_cycles,3
+propagation_emulator_900,max_delays_ns,18.228
+propagation_emulator_900,period_ns,1.111
+propagation_emulator_900,power_mw,167.118
+propagation_emulator_900,setup_slack_ns,0.087567
+propagation_emulator_900,synth_cells,7197
+propagation_emulator_900,timed_endpoints,9569
+propagation_emulator_900,wire_length_um,237040
 propagation_emulator_eco1,bench_allpass_sections,2
 propagation_emulator_eco1,bench_channel_rate_msps,200
 propagation_emulator_eco1,bench_latency_cycles,33
