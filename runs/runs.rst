@@ -399,3 +399,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,032 and 2,038.7
      - 25,930 and 16,323
+   * - :doc:`make_signoff_release_1_3`
+     - both, releases 1.0 to 1.3, commit 258cf6d
+     - clean checkout to GDS in one pass of 149 min, all six layouts byte for byte, SIGNOFF PASS for all seven configurations with the lock, own scripts of three releases passed
+     - 23.0 and 87.6 (900 MHz)
+     - 0
+     - 9.2 and 7.3 (900 MHz)
+     - 0
+     - 0
+     - 4,032 and 2,038.7
+     - 25,930 and 16,323
