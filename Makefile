@@ -188,3 +188,4 @@ include eco.mk
 include handoff.mk
 include recovery.mk
 include speed900.mk
+include spare.mk
