@@ -28,7 +28,7 @@ endif
 OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split \
 	check-floorplan check-eco-floorplan check-clock-layers check-clock-slew \
 	check-eco-clock-layers check-eco-clock-slew
-OWN_TESTS := scan_shift reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables power_breakdown compare_wrappers prove_wrappers prove_bus_protocol \
+OWN_TESTS := scan_shift spare_field reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables power_breakdown compare_wrappers prove_wrappers prove_bus_protocol \
 	handoff_compare handoff_readback netlist_diff
 
 # The own checks take the databases as they are: none is rebuilt for them.
@@ -39,32 +39,56 @@ EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)
 .NOTPARALLEL: signoff own-checks
 
 # Whole sign-off
-# One sign-off run at a time, since each takes up to 36 GB. SIGNOFF_JOBS
-# cores each; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 8
+# Two sign-off runs at a time, SIGNOFF_JOBS cores each: two top runs
+# together took 24 GB. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv. The layouts are built first, two stages at a time.
+SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
-# Release 1.0 of both levels, the release 1.1 ECO of the top, the release
-# 1.2 partition and the top with it, then both levels of the 900 MHz grade.
-# The 1.2 and 900 MHz tops' configurations take the partition's power from
-# the partition's run, so each committed file is compared with what that run
-# gives before its top is signed off.
+LAYOUT_JOBS ?= 2
+# The first lane signs off release 1.0 of both levels, the release 1.1 ECO
+# of the top, and the release 1.2 partition and the top with it; the second
+# both levels of the 900 MHz grade, its spare base at both levels and the
+# metal change of the spare top. The later tops' configurations take the
+# partition's power from the partition's run, so each committed file is
+# compared with what that run gives before its top is signed off. The own
+# checks follow, one at a time, since they share the stamps of the sources.
 signoff:
-	$(MAKE) -f $(ROOT_MAKEFILE) synth-group place-group final-group views-group synth-top place-top final-top eco-final \
-		lp-final lp-views lp-top sg-final sg-views sg-top-final sg-equivalence
-	@status=0; \
-	$(SIGNOFF) run signoff/$(GROUP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP_SHIP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/$(LP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-release12-config || status=1; \
-	$(SIGNOFF) run signoff/$(LP_TOP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/$(SG_GROUP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-grade900-config || status=1; \
-	$(SIGNOFF) run signoff/$(SG_TOP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -f $(ROOT_MAKEFILE) -j $(LAYOUT_JOBS) synth-group place-group final-group views-group synth-top place-top \
+		final-top eco-final lp-final lp-views lp-top sg-final sg-views sg-top-final sg-equivalence sp-final sp-views \
+		sp-top-final sp-eco-final
+	@run() { $(SIGNOFF) run signoff/$$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); }; \
+	check() { $(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $$1; }; \
+	releases() { \
+		failed=0; \
+		run $(GROUP) || failed=1; \
+		run $(TOP_LEVEL) || failed=1; \
+		run $(TOP_SHIP) || failed=1; \
+		run $(LP_NAME) || failed=1; \
+		check check-release12-config || failed=1; \
+		run $(LP_TOP_NAME) || failed=1; \
+		return $$failed; \
+	}; \
+	grade() { \
+		failed=0; \
+		run $(SG_GROUP_NAME) || failed=1; \
+		check check-grade900-config || failed=1; \
+		run $(SG_TOP_NAME) || failed=1; \
+		run $(SP_GROUP_NAME) || failed=1; \
+		check check-spare-configs || failed=1; \
+		run $(SP_TOP_NAME) || failed=1; \
+		run $(SP_ECO_NAME) || failed=1; \
+		return $$failed; \
+	}; \
+	status=0; \
+	releases > $(BUILD)/signoff_releases.log 2>&1 & first=$$!; \
+	grade > $(BUILD)/signoff_grade.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff_releases.log $(BUILD)/signoff_grade.log; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING)) eco-paths || status=1; \
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks || status=1; \
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks-lp1 || status=1; \
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory own-checks-900 || status=1; \
+	for checks in own-checks own-checks-lp1 own-checks-900 own-checks-spare own-checks-metal-eco test-spare-field; do \
+		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $$checks || status=1; \
+	done; \
 	exit $$status
 
 own-checks:

@@ -174,11 +174,12 @@ $(SP_TOP_ROUTE_DIR)/6_eco.odb: $(SP_TOP_ROUTE_DIR)/6_eco.sha
 $(SP_TOP_ROUTE_DIR)/6_eco.odb: SCRIPT := $(TOP_FLOW)/eco.tcl
 $(SP_TOP_ROUTE_DIR)/6_eco.odb: STAGE_IN := $(SP_TOP_ROUTE_DIR)/5_route
 
-$(SP_TOP_ROUTE_DIR)/7_hold.sha: $(SP_TOP_ROUTE_DIR)/6_eco.odb $(SG_TOP_FLOW)/hold_eco.tcl $(SP_TOP_BACKEND)
+$(SP_TOP_ROUTE_DIR)/7_hold.sha: $(SP_TOP_ROUTE_DIR)/6_eco.odb $(SP_TOP_FLOW)/hold_eco.tcl $(SP_TOP_BACKEND)
 $(SP_TOP_ROUTE_DIR)/7_hold.odb: $(SP_TOP_ROUTE_DIR)/7_hold.sha
 	$(layout_stage)
 	@cat $(SP_TOP_REPORTS)/7_hold.rpt
-$(SP_TOP_ROUTE_DIR)/7_hold.odb: SCRIPT := $(SG_TOP_FLOW)/hold_eco.tcl
+$(SP_TOP_ROUTE_DIR)/7_hold.odb: SCRIPT := $(SP_TOP_FLOW)/hold_eco.tcl
+$(SP_TOP_ROUTE_DIR)/7_hold.odb: export SHIFT_SDC := $(SG_SDC_DIR)/$(TOP_LEVEL).shift.sdc
 $(SP_TOP_ROUTE_DIR)/7_hold.odb: STAGE_IN := $(SP_TOP_ROUTE_DIR)/6_eco
 
 $(SP_TOP_FINAL_DIR)/final.sha: $(SP_TOP_ROUTE_DIR)/7_hold.odb $(TOP_FLOW)/final.tcl $(SP_TOP_BACKEND)

@@ -1,0 +1,109 @@
+# ECO on the routed spare top: hold repair on the extracted layout, in the
+# functional constraints and then in the shift constraints
+# Repair at global route holds 10 ps at FF on its own wire estimates, but
+# sign-off's extraction of the first 900 MHz top read 2.3 ps short of hold on
+# the scan input of group 0, the pin nearest the port (both modes). So the
+# routed database is extracted, and hold is repaired again at both corners
+# with the same 10 ps margin. Only the new cells move, and only the nets on
+# their pins are routed again. The stage passes the database through
+# unchanged where every endpoint holds the margin.
+
+read_db $::env(STAGE_IN).odb
+set ::clock_tree_built 1
+source flow/propagation_emulator/corners.tcl
+source $::env(LAYOUT_HOOKS)
+set reports $::env(REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file dirname $::env(STAGE_OUT)]/7_hold_extracted.spef
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+extract
+set stream [open $reports/7_hold.rpt w]
+puts $stream [format "hold wns before %8.2f ps, setup wns %8.2f ps" [worst_slack -min] [worst_slack -max]]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+remove_fillers
+global_route -start_incremental
+set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -setup_margin 5
+
+# scan_en is free and untimed in the flow's constraints, so no stage repairs
+# its hold. The spare flops near the south strip take it through few
+# buffers, and in the first sign-off eight of them missed hold at their SE
+# pins in shift by up to 35.6 ps at SS. The shift constraints, read on top,
+# time scan_en from the clocks' mean arrival.
+foreach {scene corner} $::scene_corners {
+    set_mode $scene
+    set ::SIGNOFF_MODE shift
+    set ::SIGNOFF_CORNER $corner
+    set ::SIGNOFF_ROLE $scene
+    read_sdc $::env(SHIFT_SDC)
+}
+set_mode slow
+repair_timing -hold -hold_margin 10 -setup_margin 5
+set_dont_use $delay_cells
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added $inst
+    }
+}
+
+if {[llength $added]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched {}
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $touched} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/7_hold_congestion.rpt
+if {[llength $added]} {
+    detailed_route -top_routing_layer M7 -output_drc $reports/7_hold_drc.rpt -verbose 1
+}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+extract
+puts $stream "hold cells added [llength $added], nets routed again [expr {[llength $added] ? [llength $touched] : 0}]"
+foreach inst $added {
+    puts $stream [format "  %-40s %s" [$inst getName] [[$inst getMaster] getName]]
+}
+puts $stream [format "hold wns after %8.2f ps, setup wns %8.2f ps" [worst_slack -min] [worst_slack -max]]
+close $stream
+puts "hold eco: [llength $added] cells added"
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
