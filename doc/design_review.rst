@@ -15,7 +15,12 @@ documents) against the requirements, made before the first layout of the
 recovered partition. Rows T1 to T8 come from a review of the 900 MHz
 speed-grade plan (section "900 MHz speed grade, release 1.3" of the
 documents) against the requirements, made after the placement study and the
-first layout of the 900 MHz partition, on their reports.
+first layout of the 900 MHz partition, on their reports. Rows P1 to P16
+come from a review of the spare-cell and metal-change plan (section "Spare
+cells and the first metal change, release 1.4" of the documents) against the
+requirements, made on the plan and on the first spare layouts of both
+levels, before the metal change was written and before the spare top was
+signed off.
 
 .. list-table::
    :header-rows: 1
@@ -555,3 +560,174 @@ first layout of the 900 MHz partition, on their reports.
      - Each goal is judged on its own run. Power is taken over the whole
        workload run, as in release 1.0, so the window follows the cycles.
      - Sign-off power of both 900 MHz configurations.
+   * - P1
+     - The first spare top missed the 20 um reach. Nine logic cells lay
+       farther than 20 um from every module, the worst a repeater at
+       (387.94, 4.18) um, 32.85 um from module 012, the others repeaters and
+       leaf buffers in the east strip and the hub. The sites covered the
+       release 1.3 top's cells, and in the top's sparse strips a new
+       layout's repeaters land where release 1.3 had none.
+     - high
+     - At the top the sites cover every row as well as the release 1.3
+       cells, at points 2 um apart, within 17 um (111 modules in place of
+       86). The partition, whose logic fills every row, keeps the cover of
+       its cells at 16 um (worst cell 17.72 um from a module).
+     - Spare-field report on the final DEFs of the spare top and of the
+       metal change (worst 15.90 um).
+   * - P2
+     - The first spare top broke the 60 ps clock transition at eight leaf
+       buffer inputs, up to 63.27 ps, against none in release 1.3. The
+       spare flops, hung on the clock roots before the tree, add sinks and
+       leaves, and the net above the hub's 19 leaf buffers was the first to
+       go over.
+     - high
+     - The spare top's tree script gives every clock net whose edges come
+       within 10% of the limit a stronger driver, or splits it once its
+       driver is the strongest, as the 900 MHz partition does. Hanging the
+       spare flops on existing leaves after the tree was not taken, since
+       most logic flops there sit behind clock gates (row P3).
+     - The project's clock transition check at every corner and mode on
+       both spare levels and the metal change, and sign-off ``clocks`` and
+       ``electrical``.
+   * - P3
+     - The plan said that the tree builder hangs the spare flops on their
+       nearest leaf. In the spare partition the 50 flops sit on 20 leaf
+       nets, 18 of which drive only spare flops, and clock at 103 to 128 ps
+       at FF, where the logic flops behind the datapath's clock gates clock
+       at up to 260.7 ps.
+     - medium
+     - Kept by design and stated in the integration notes. A spare flop
+       must run on the free-running clock, so that a change can use it
+       under any enable. Its nearest leaf of that clock is often one of its
+       own, and a change that takes it in next to gated flops closes the
+       skew with the spare buffers and the router. Taking the clock of the
+       nearest logic flop would put most spare flops behind unrelated
+       clock gates.
+     - Sign-off ``clocks`` and ``slack`` of the spare levels; the clock
+       power of both spare levels against release 1.3 in the run record.
+   * - P4
+     - The layout database refuses to reconnect pins of ``dont_touch``
+       cells and nets, so the change's first step stopped at once.
+     - high
+     - The change's script clears ``dont_touch`` on the gates it uses and
+       on their module's tie net, reconnects them, and sets it again.
+     - The metal change's stage log, and the spare-field report on the
+       changed DEF (five gates used, the rest tied).
+   * - P5
+     - A gate input taken off its tie net keeps the tie net's old wire on
+       its pin, and the old D net of ``core_rdata[0]`` keeps its wire to the
+       register's D pin. Held as fixed wiring, either shorts the pin that
+       now belongs to a logic net.
+     - high
+     - Every net that gains or loses a pin is a changed net, the module's
+       tie net and the old D net included. Their wires are removed and
+       routed again, and no input of a used gate is left open.
+     - Sign-off ``routing``, ``lvs`` and ``structure`` of the metal change;
+       the spare-field report.
+   * - P6
+     - The ID term taps ``finish``, which carries the partitions'
+       acknowledge on the longest path class, and a term built from the
+       clk_reg copy of the address would add an unsynchronized path. A
+       review proposed ``captured & core_logic_n`` in place of ``finish``.
+     - high
+     - The equivalence check compares next states register by register,
+       so the term must be exactly the RTL's: ``finish & ~access_write &
+       top_select & (access_offset[1:0] == 0)``, with ``top_select``
+       implying no group access. ``captured & core_logic_n`` differs from
+       ``finish`` wherever ``group_finish`` is high, and would fail it. The
+       change takes every literal on clk_core and puts ``finish`` last, two
+       gates from the register (AOI22 and inverter), and the record gives
+       the path's slack.
+     - Sign-off ``equiv``, ``rtl``, ``crossings`` and ``slack`` of the
+       metal change.
+   * - P7
+     - No ``[[allow]]`` or ``[[inserted]]`` entry names the spare cells, and
+       the plan showed no run of ``equiv``, ``rtl`` or ``structure`` with
+       them.
+     - low
+     - None needed: the spare partition passed ``equiv`` (6 of 6),
+       ``rtl`` (7 of 7) and ``structure`` (7 of 7) with its 50 spare flops
+       and tied gates, and the spare top likewise.
+     - Sign-off of ``channel_group_900_spare`` and of the spare top.
+   * - P8
+     - The plan said that the chains stay within one flop of each other.
+       That holds in a partition, where the two chains hold 2,211 and 2,210
+       flops; at the top the chains follow the clocks, one for
+       ``clk_core`` and one for ``clk_reg``. The module's two flops often
+       stand on different leaves, and their shift hop needs hold repair.
+     - medium
+     - The plan states the rule by level, and a spare flop joins the chain
+       of its clock. Hold in shift is repaired with the rest.
+     - The project's scan shift simulation through every chain of the
+       spare levels and of the metal change; sign-off ``slack`` in
+       ``shift``.
+   * - P9
+     - The site script took only partitions and macros as obstacles. Two
+       top sites fell into the hard blockage of a vertical channel, and
+       their modules moved 7.7 um from their points.
+     - medium
+     - The script reads the layout's placement blockages and keeps every
+       candidate 3 um clear of them, of the partitions and of the macros.
+     - The spare-field report on the spare top (its worst distance).
+   * - P10
+     - The spare partition holds 28,248 cells against release 1.3's 25,930,
+       not the planned 325 more, and 3.4% more cell area.
+     - medium
+     - The cause was found in the stage reports: after the tree the
+       spare partition started timing repair at 13.0 ps of setup slack on
+       the ``cfg_rdata`` outputs where release 1.3 had 35.5 ps, and repair
+       inserted 2,498 buffers and resized 10,521 cells to reach 27 ps, with
+       the 10 ps margin of release 1.3. Power and cells by class are
+       recorded against release 1.3, and both spare configurations keep
+       the power goals of 23.9 mW and 197.4 mW.
+     - Sign-off ``power`` and goals of both spare levels; the run record's
+       comparison with release 1.3.
+   * - P11
+     - DRC is sampled, so the windows that hold the change's wires may not
+       be drawn, and the change would pass unchecked by the deck.
+     - medium
+     - The record names the window of the change and the draws that
+       checked it, or states that none did.
+     - Sign-off ``drc`` of the metal change, with further draws by
+       ``--seed``, in the run record.
+   * - P12
+     - Repair, legalization and fill commands insert, move or resize cells
+       and would break ``base_layers``, which covers fill too.
+     - medium
+     - The change's scripts run none of them. The configuration sets goals
+       of 0 for cells added, removed, moved and resized.
+     - Sign-off ``frozen`` and ``goals`` of the metal change.
+   * - P13
+     - The scratch routing rewrites every unchanged net as special wiring.
+       A change that this makes to an unchanged net's M1 to M4 wires lies
+       outside ``layers``, which keeps V4 upwards.
+     - medium
+     - Only the changed nets' entries are taken from the scratch session;
+       every other net keeps its entry of the change's own DEF, written
+       from the spare top's database. A goal holds the rerouted nets to the
+       12 that the stage lists.
+     - Sign-off ``frozen`` figure ``nets_rerouted`` and its goal.
+   * - P14
+     - ASAP7 has no antenna rules, so the change's new wires on M1 to M4
+       are not judged for antennas.
+     - low
+     - Stated in the record. The module lies 5.1 um from the register, and
+       the longest new connection is under 15 um.
+     - Sign-off ``antenna`` note, quoted in the run record.
+   * - P15
+     - A mask list written in advance can name a mask that did not change,
+       or miss one that did.
+     - low
+     - The record takes the changed masks from the per-layer items of
+       ``frozen`` and from the changed nets' wiring.
+     - Sign-off ``frozen`` items of the metal change, quoted in the run
+       record.
+   * - P16
+     - A chip team receives views of release 1.3 only, with no map of the
+       spare modules and no statement of the ID that each revision reads.
+     - low
+     - ``make handoff-spare`` builds and reads back the views of the spare
+       partition and the changed top, and the integration notes give the
+       modules, their members and places, and the ID of each revision.
+     - ``make handoff-spare``; section "Spare cells and metal changes" of
+       the integration notes.

@@ -326,6 +326,66 @@ with the same contents and manifest as the release views above, from the
 grade's final databases and its constraints in ``constraints/speed_900``, and
 reads them back and compares the models with the routed layouts.
 
+Spare cells and metal changes
+-----------------------------
+
+Release 1.4 is the base revision of the 900 MHz grade with a field of spare
+cells at both levels, ``channel_group_900_spare`` and
+``propagation_emulator_900_spare``, and its first metal-only change,
+``propagation_emulator_900_metal_eco`` (run record "Release 1.4: spare cells
+and a metal-only ECO of the 900 MHz grade"). The base keeps the ports, pin
+shapes, pin order and outline of release 1.3, so a chip built for the
+900 MHz grade takes it in the same footprint with the same clocks and
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID register
+     - ``ID[3:0]``
+   * - releases 1.1 to 1.3, and the spare base of release 1.4
+     - ``0x50454D22``
+     - 2
+   * - metal change of the spare base
+     - ``0x50454D23``
+     - 3
+
+Each spare module holds two NAND2, two NOR2, two inverters, a buffer, an
+AOI22, an OAI22, an XOR2 and two scan flops, all LVT, with every input held
+low by the module's own tie cell and every output open. The cells are named
+``spare_NNN_<member>`` (``nand2_0``, ``nor2_1``, ``dff_0``, ``tie_0`` and so
+on), and a module stands in two adjacent rows, about 2.9 um wide. The
+partition holds 25 modules and the top 111, so that every logic cell lies
+within 20 um of one (worst 17.72 um in the partition and 15.90 um at the
+top). The tables below give each module's lower-left corner.
+
+The spare flops run on the free-running clock, ``clk_core`` in the partition
+(ahead of the clock gates) and ``clk_core`` or ``clk_reg`` at the top, and
+sit on the scan chains with ``SE`` on ``scan_en``, so a flop taken into use
+stays tested. Their D inputs are tied low. A spare flop often has a leaf
+buffer of its own, with up to about 150 ps less latency than the gated
+logic flops near it, which a change that uses it must allow for.
+
+A metal change uses the spares as the release 1.4 change does:
+
+1. Pick the module nearest the logic to change, and take each input off the
+   module's tie net onto the logic's net. Take the signal from a copy whose
+   wiring stays below M5, since every changed net is routed again on M2 to
+   M4 alone.
+2. Remove the wire of every net that gains or loses a pin, the module's tie
+   net included, and route those nets alone with every other net held as
+   fixed wiring.
+3. Sign off with ``frozen`` keeping ``base_layers`` and every layer from V4
+   up, with goals of no cell added, removed, moved or resized.
+
+The release 1.4 change used five gates of module 043 of the top, 5.1 um
+from the register, and changed the masks of M1 to M4 and of the vias below
+M4. The spare buffer and inverters of each module can mend a hold or
+transition miss of such a change without new cells.
+
+.. include:: generated/spare_modules.rst
+
 Estimates and open points
 -------------------------
 

@@ -471,6 +471,8 @@ exists. LVS traces metal to pins only, and macro power and every path
 through a macro pin rest on typical-only views. The surviving mutants of
 both runs (partition 8, 22, 91, 98, 108; top 8, 21, 24, 100, 107) lie in
 logic of release 1.0 and were not analysed one by one here; none lies in
-the grade's decode. The early decode's safety rests on the register port's
+the grade's decode. Run record "Surviving mutants of release 1.3" traced
+them later, and no port sequence within the specification shows any of
+them. The early decode's safety rests on the register port's
 proof and on the testbench; the partition alone, driven by another master,
 would need the same rule.

@@ -29,6 +29,21 @@ channel_group_900,setup_slack_ns,0.023044
 channel_group_900,synth_cells,22647
 channel_group_900,timed_endpoints,22459
 channel_group_900,wire_length_um,105486
+channel_group_900_spare,bench_allpass_sections,2
+channel_group_900_spare,bench_channel_rate_msps,225
+channel_group_900_spare,bench_latency_cycles,33
+channel_group_900_spare,cell_area_um2,4168.16
+channel_group_900_spare,core_area_um2,9159.93
+channel_group_900_spare,die_area_um2,9602.93
+channel_group_900_spare,excepted_endpoints,0
+channel_group_900_spare,exceptions,1
+channel_group_900_spare,hold_slack_ns,0.007806
+channel_group_900_spare,period_ns,1.111
+channel_group_900_spare,power_mw,20.3301
+channel_group_900_spare,setup_slack_ns,0.029624
+channel_group_900_spare,synth_cells,22647
+channel_group_900_spare,timed_endpoints,22609
+channel_group_900_spare,wire_length_um,106750
 channel_group_lp1,bench_allpass_sections,2
 channel_group_lp1,bench_channel_rate_msps,200
 channel_group_lp1,bench_latency_cycles,33
@@ -79,6 +94,40 @@ propagation_emulator_900,setup_slack_ns,0.087567
 propagation_emulator_900,synth_cells,7197
 propagation_emulator_900,timed_endpoints,9569
 propagation_emulator_900,wire_length_um,237040
+propagation_emulator_900_metal_eco,bench_allpass_sections,2
+propagation_emulator_900_metal_eco,bench_channel_rate_msps,225
+propagation_emulator_900_metal_eco,bench_latency_cycles,33
+propagation_emulator_900_metal_eco,cell_area_um2,2261.46
+propagation_emulator_900_metal_eco,core_area_um2,118249
+propagation_emulator_900_metal_eco,die_area_um2,118249
+propagation_emulator_900_metal_eco,excepted_endpoints,6487
+propagation_emulator_900_metal_eco,exceptions,21
+propagation_emulator_900_metal_eco,hold_slack_ns,0.010571
+propagation_emulator_900_metal_eco,latency_headroom_cycles,3
+propagation_emulator_900_metal_eco,max_delays_ns,18.228
+propagation_emulator_900_metal_eco,period_ns,1.111
+propagation_emulator_900_metal_eco,power_mw,170.03
+propagation_emulator_900_metal_eco,setup_slack_ns,0.082525
+propagation_emulator_900_metal_eco,synth_cells,7188
+propagation_emulator_900_metal_eco,timed_endpoints,10235
+propagation_emulator_900_metal_eco,wire_length_um,249579
+propagation_emulator_900_spare,bench_allpass_sections,2
+propagation_emulator_900_spare,bench_channel_rate_msps,225
+propagation_emulator_900_spare,bench_latency_cycles,33
+propagation_emulator_900_spare,cell_area_um2,2261.46
+propagation_emulator_900_spare,core_area_um2,118249
+propagation_emulator_900_spare,die_area_um2,118249
+propagation_emulator_900_spare,excepted_endpoints,6487
+propagation_emulator_900_spare,exceptions,21
+propagation_emulator_900_spare,hold_slack_ns,0.010571
+propagation_emulator_900_spare,latency_headroom_cycles,3
+propagation_emulator_900_spare,max_delays_ns,18.228
+propagation_emulator_900_spare,period_ns,1.111
+propagation_emulator_900_spare,power_mw,170.03
+propagation_emulator_900_spare,setup_slack_ns,0.082525
+propagation_emulator_900_spare,synth_cells,7152
+propagation_emulator_900_spare,timed_endpoints,10235
+propagation_emulator_900_spare,wire_length_um,249534
 propagation_emulator_eco1,bench_allpass_sections,2
 propagation_emulator_eco1,bench_channel_rate_msps,200
 propagation_emulator_eco1,bench_latency_cycles,33
