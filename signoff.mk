@@ -41,10 +41,12 @@ EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)
 # Whole sign-off
 # Two sign-off runs at a time, SIGNOFF_JOBS cores each: two top runs
 # together took 24 GB. SIGNOFF_FLAGS=--record writes the figures to
-# runs/signoff.csv. The layouts are built first, two stages at a time.
+# runs/signoff.csv. The layouts are built first, one stage at a time: the
+# patched copies of the sources are made as a side effect of the first stage
+# that needs them, and parallel stages met their files before they stood.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
-LAYOUT_JOBS ?= 2
+LAYOUT_JOBS ?= 1
 # The first lane signs off release 1.0 of both levels, the release 1.1 ECO
 # of the top, and the release 1.2 partition and the top with it; the second
 # both levels of the 900 MHz grade, its spare base at both levels and the
