@@ -712,7 +712,7 @@ signed off.
        are not judged for antennas.
      - low
      - Stated in the record. The module lies 5.1 um from the register, and
-       the longest new connection is under 15 um.
+       the longest rerouted net has 17.3 um of wire on M2 to M4.
      - Sign-off ``antenna`` note, quoted in the run record.
    * - P15
      - A mask list written in advance can name a mask that did not change,

@@ -91,14 +91,14 @@ module that falls into the top's hub region joins it.
 =====================  ===========  ===========
 modules                25           111
 spare cells            325          1,443
-share of logic cells   1.15%        7.99%
+share of logic cells   1.15%        7.98%
 worst distance         17.72 um     15.90 um
 =====================  ===========  ===========
 
 The top's own logic is spread along its 10 um channels between the
 partitions, where a module reaches about 30 um of channel, so its field is
 about 8% of its own cells. Over the whole die, eight partitions and the top,
-the spare cells are 4,043 of 244,051 logic cells (1.66%).
+the spare cells are 4,043 of 244,059 logic cells (1.66%).
 
 We lay the spare base out again rather than adding spares to the routed
 release 1.3 databases. The spare flops must join the scan chains, and the

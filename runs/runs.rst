@@ -409,3 +409,23 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,032 and 2,038.7
      - 25,930 and 16,323
+   * - :doc:`mutants_release_1_3`
+     - both, 900 MHz grade
+     - ten surviving mutants traced to the ports; none can be shown, no test added
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`release_1_4_spare_cells`
+     - both, spare base and metal change
+     - both spare levels and the changed top to GDS, SIGNOFF PASS for all three configurations with ``--record``
+     - 29.6 and 82.5
+     - 0
+     - 7.8 and 10.6
+     - 0
+     - 0
+     - 4,168 and 2,261.5
+     - 28,248 and 18,075
