@@ -384,6 +384,12 @@ from the register, and changed the masks of M1 to M4 and of the vias below
 M4. The spare buffer and inverters of each module can mend a hold or
 transition miss of such a change without new cells.
 
+Power on the workload at TT is 170.03 mW for the block, of which each spare
+partition draws 20.33 mW, and the static drop 0.68% at the top and 0.31% in
+a partition. ``make handoff-spare`` writes the views of the spare partition
+and the changed top into ``build/handoff_spare/``, with the same contents and
+manifest as the release views above, and reads them back.
+
 .. include:: generated/spare_modules.rst
 
 Estimates and open points
