@@ -686,8 +686,9 @@ signed off.
      - DRC is sampled, so the windows that hold the change's wires may not
        be drawn, and the change would pass unchecked by the deck.
      - medium
-     - The record names the window of the change and the draws that
-       checked it, or states that none did.
+     - The record names the windows of the change and the draw that
+       checked them: windows 10 and 11 of the metal change's run cover the
+       change's wires (x 174.6 to 181.7 um, y 91.3 to 95.3 um) and passed.
      - Sign-off ``drc`` of the metal change, with further draws by
        ``--seed``, in the run record.
    * - P12
