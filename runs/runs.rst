@@ -429,3 +429,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,168 and 2,261.5
      - 28,248 and 18,075
+   * - :doc:`make_signoff_release_1_4`
+     - both, releases 1.0 to 1.4, commit 9615558
+     - clean checkout to GDS, all eight layouts byte for byte, SIGNOFF PASS for all ten configurations with the lock; own scripts of 1.0 to 1.2 passed, the rest not seen to end
+     - 29.6 and 82.5 (spare base)
+     - 0
+     - 7.8 and 10.6 (spare base)
+     - 0
+     - 0
+     - 4,168 and 2,261.5
+     - 28,248 and 18,075
