@@ -246,7 +246,7 @@ LP_EXISTING := $(LP_PLACE_DIR)/5_detail.odb $(LP_FINAL_DIR)/final.odb $(LP_TOP_C
 
 own-checks-lp1:
 	@failed=""; \
-	for check in $(LP_OWN_CHECKS); do \
+	for check in $(filter-out $(OWN_DEFERRED),$(LP_OWN_CHECKS)); do \
 		echo "== $$check"; \
 		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING) $(LP_EXISTING)) \
 			$(LP_CHECK_VARIABLES) $$check || failed="$$failed $$check"; \

@@ -35,31 +35,42 @@ OWN_TESTS := scan_shift spare_field reset_xcheck flat_timing slvt_share ir_split
 EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb \
 	$(TOP_FINAL).odb
 
-.PHONY: signoff own-checks test-own-checks $(filter-out check-%,$(OWN_CHECKS))
-.NOTPARALLEL: signoff own-checks
+.PHONY: signoff own-checks ir-split-all test-own-checks $(filter-out check-%,$(OWN_CHECKS))
+.NOTPARALLEL: signoff own-checks ir-split-all
 
 # Whole sign-off
-# Two sign-off runs at a time, SIGNOFF_JOBS cores each: two top runs
-# together took 24 GB. SIGNOFF_FLAGS=--record writes the figures to
-# runs/signoff.csv. The layouts are built first, one stage at a time: the
-# patched copies of the sources are made as a side effect of the first stage
-# that needs them, and parallel stages met their files before they stood.
+# The layouts are built first, one stage at a time: the patched copies of
+# the sources are made as a side effect of the first stage that needs them,
+# and parallel stages met their files before they stood. Then three lanes
+# run side by side. The first signs off release 1.0 of both levels, the
+# release 1.1 ECO of the top, and the release 1.2 partition and the top with
+# it; the second both levels of the 900 MHz grade, its spare base at both
+# levels and the metal change of the spare top; the third runs every
+# release's own scripts, one at a time, since they share the stamps of the
+# sources, on the layouts as built. The later tops' configurations take the
+# partition's power from the partition's run, so each committed file is
+# compared with what that run gives before its top is signed off. The drop
+# split and the ECO paths read sign-off's reports, so they run once both
+# sign-off lanes have ended. Two sign-off runs at a time on SIGNOFF_JOBS
+# cores each: two top runs together took 24 GB. SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 LAYOUT_JOBS ?= 1
-# The first lane signs off release 1.0 of both levels, the release 1.1 ECO
-# of the top, and the release 1.2 partition and the top with it; the second
-# both levels of the 900 MHz grade, its spare base at both levels and the
-# metal change of the spare top. The later tops' configurations take the
-# partition's power from the partition's run, so each committed file is
-# compared with what that run gives before its top is signed off. The own
-# checks follow, one at a time, since they share the stamps of the sources.
+SIGNOFF_LAYOUTS := synth-group place-group final-group views-group synth-top place-top final-top eco-final lp-final \
+	lp-views lp-top sg-final sg-views sg-top-final sg-equivalence sp-final sp-views sp-top-final sp-eco-final
+SIGNOFF_OWN_SCRIPTS := own-checks own-checks-lp1 own-checks-900 own-checks-spare own-checks-metal-eco test-spare-field
+# Own scripts that read sign-off's reports
+OWN_DEFERRED ?=
+
 signoff:
-	$(MAKE) -f $(ROOT_MAKEFILE) -j $(LAYOUT_JOBS) synth-group place-group final-group views-group synth-top place-top \
-		final-top eco-final lp-final lp-views lp-top sg-final sg-views sg-top-final sg-equivalence sp-final sp-views \
-		sp-top-final sp-eco-final
-	@run() { $(SIGNOFF) run signoff/$$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); }; \
+	@start=$$(date +%s); \
+	echo "make signoff: layouts from $$(date -u +%H:%M:%S)"; \
+	$(MAKE) -f $(ROOT_MAKEFILE) -j $(LAYOUT_JOBS) $(SIGNOFF_LAYOUTS) || exit 1; \
+	echo "make signoff: layouts built in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	run() { $(SIGNOFF) run signoff/$$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); }; \
 	check() { $(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $$1; }; \
+	stamp() { echo "make signoff: $$1 at $$(( ($$(date +%s) - start) / 60 )) min"; }; \
 	releases() { \
 		failed=0; \
 		run $(GROUP) || failed=1; \
@@ -68,6 +79,7 @@ signoff:
 		run $(LP_NAME) || failed=1; \
 		check check-release12-config || failed=1; \
 		run $(LP_TOP_NAME) || failed=1; \
+		stamp "first lane ended, status $$failed"; \
 		return $$failed; \
 	}; \
 	grade() { \
@@ -79,23 +91,43 @@ signoff:
 		check check-spare-configs || failed=1; \
 		run $(SP_TOP_NAME) || failed=1; \
 		run $(SP_ECO_NAME) || failed=1; \
+		stamp "second lane ended, status $$failed"; \
+		return $$failed; \
+	}; \
+	scripts() { \
+		failed=0; \
+		for checks in $(SIGNOFF_OWN_SCRIPTS); do \
+			$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory OWN_DEFERRED=ir-split $$checks || failed=1; \
+			stamp "$$checks ended"; \
+		done; \
+		stamp "own scripts lane ended, status $$failed"; \
 		return $$failed; \
 	}; \
 	status=0; \
 	releases > $(BUILD)/signoff_releases.log 2>&1 & first=$$!; \
 	grade > $(BUILD)/signoff_grade.log 2>&1 & second=$$!; \
+	scripts > $(BUILD)/signoff_own_scripts.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	cat $(BUILD)/signoff_releases.log $(BUILD)/signoff_grade.log; \
+	wait $$third || status=1; \
+	cat $(BUILD)/signoff_releases.log $(BUILD)/signoff_grade.log $(BUILD)/signoff_own_scripts.log; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING)) eco-paths || status=1; \
-	for checks in own-checks own-checks-lp1 own-checks-900 own-checks-spare own-checks-metal-eco test-spare-field; do \
-		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $$checks || status=1; \
-	done; \
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory ir-split-all || status=1; \
+	echo "make signoff: status $$status after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
+
+# The drop split of every release, from the sign-off reports
+ir-split-all:
+	@failed=""; \
+	for vars in "" "$(LP_CHECK_VARIABLES)" "$(SG_CHECK_VARIABLES)" "$(SP_CHECK_VARIABLES)" "$(SP_ECO_CHECK_VARIABLES)"; do \
+		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $$vars ir-split || failed="$$failed [$$vars]"; \
+	done; \
+	echo "drop split failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 own-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(filter-out $(OWN_DEFERRED),$(OWN_CHECKS)); do \
 		echo "== $$check"; \
 		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING)) $$check \
 			|| failed="$$failed $$check"; \

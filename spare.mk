@@ -345,7 +345,7 @@ SP_EXISTING := $(SP_PLACE_DIR)/5_detail.odb $(SP_FINAL_DIR)/final.odb $(SP_TOP_D
 
 own-checks-spare:
 	@failed=""; \
-	for check in $(SP_OWN_CHECKS); do \
+	for check in $(filter-out $(OWN_DEFERRED),$(SP_OWN_CHECKS)); do \
 		echo "== $$check"; \
 		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING) $(SG_EXISTING) $(SP_EXISTING)) \
 			$(SP_CHECK_VARIABLES) $$check || failed="$$failed $$check"; \
@@ -355,7 +355,7 @@ own-checks-spare:
 
 own-checks-metal-eco:
 	@failed=""; \
-	for check in $(SP_ECO_OWN_CHECKS); do \
+	for check in $(filter-out $(OWN_DEFERRED),$(SP_ECO_OWN_CHECKS)); do \
 		echo "== $$check"; \
 		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING) $(SG_EXISTING) $(SP_EXISTING)) \
 			$(SP_ECO_CHECK_VARIABLES) $$check || failed="$$failed $$check"; \

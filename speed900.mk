@@ -402,7 +402,7 @@ SG_EXISTING := $(SG_PLACE_DIR)/5_detail.odb $(SG_FINAL_DIR)/final.odb $(SG_TOP_D
 
 own-checks-900:
 	@failed=""; \
-	for check in $(SG_OWN_CHECKS); do \
+	for check in $(filter-out $(OWN_DEFERRED),$(SG_OWN_CHECKS)); do \
 		echo "== $$check"; \
 		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING) $(SG_EXISTING)) \
 			$(SG_CHECK_VARIABLES) $$check || failed="$$failed $$check"; \
