@@ -218,3 +218,43 @@ cycle and raises the request the next. The 900 MHz grade's partition relies on
 that: it registers the write flag and the decoded offset a cycle ahead of the
 request, so a top that raises ``cfg_req`` together with a new address must not
 be used with that grade.
+
+Sixteen-channel derivative
+--------------------------
+
+The derivative of release 1.5 has four groups under the same top name. Its
+ports differ from the table above only in these rows:
+
+===== ================ ===== ========= =============================================
+edge  port             width direction meaning
+===== ================ ===== ========= =============================================
+west  lane_valid       4     in        sample valid, one bit per lane
+west  lane_slot        8     in        slot tag, bits 2k+1:2k for lane k
+west  lane_sample      96    in        bits 24k+23:24k for lane k, I high, Q low
+south scan_in          10    in        scan chain inputs
+south scan_out         10    out       scan chain outputs
+===== ================ ===== ========= =============================================
+
+Chains 2k and 2k+1 run through group k, chain 8 through the top's clk_core
+flops and chain 9 through its clk_reg flops. The register port protocol, the
+reset behaviour of the outputs and the group registers are as above.
+
+Targets 0 to 3 are the groups. Targets 4 to 7 behave as unused targets: an
+access is acknowledged, a read returns zero and a write is ignored. The top
+registers differ as follows:
+
+====== ============ ===== =====================================================
+offset name         type  bits
+====== ============ ===== =====================================================
+0x000  ID           ro    0x50454D22
+0x004  GROUP_RUN    rw    [3:0] requested run bit per group; [7:4] read zero
+0x00C  STATUS       rw1c  [0] strobe_misaligned (sticky); [11:8] running groups
+                          (read only); [15:12] and [18:16] read zero
+0x010  CHANNELS     ro    [7:0] channel count, 16; [11:8] group count, 4
+====== ============ ===== =====================================================
+
+``CHANNELS`` is the read that tells the products apart: the 32-channel part
+has no register at offset 0x010 and reads zero there. Sixteen channels can
+not take a band sum out of the 18-bit range (design specification, "Release
+1.5: sixteen-channel derivative"), so the derivative has no
+``band_saturated`` flags.

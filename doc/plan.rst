@@ -506,10 +506,11 @@ The static drop limit of 3% per rail is shared between the levels, since their
 drops add: 0.9% inside a partition and 2.0% at the top. For the drop analysis
 each 1R1W macro counts 1.5 mW and the 256x64 macro 0.8 mW.
 
-The partition's supply pins are its M6 straps, 12 of VDD and 13 of VSS across
-its width. Each strap stays one wire, but its pin is cut into abutting pieces
-of about 5.4 um (24 a strap, 288 of VDD and 312 of VSS), the pitch at which the
-top's M7 straps of both rails cross it. The top's drop analysis reads a
+The partition's supply pins are its M6 straps, 13 of VDD and 13 of VSS, which
+run east and west across its width. Each strap stays one wire, but its pin is
+cut into abutting pieces of 5.406 um (25 a strap, 325 of each rail in the
+abstracts of releases 1.0 and 1.2), the pitch at which the top's M7 straps of
+both rails cross it. The top's drop analysis reads a
 hardened partition's current through its pin shapes, so the pieces put that
 current where it is drawn, along the straps. With whole straps as pins the
 current entered at twelve points a partition, and the top read 2.53% of drop
@@ -648,3 +649,58 @@ bus's write flag and offset, with the offset decoded, a cycle ahead of the
 request, which the register port allows because it holds the bus from the
 cycle before it raises the request. The answer keeps its cycle. The plan of
 the work is "900 MHz speed grade, release 1.3".
+
+Release 1.5: sixteen-channel derivative
+---------------------------------------
+
+Release 1.5 is a second product for 16 channels. Four hardened
+``channel_group`` partitions of release 1.2, as signed off, stand under a new
+top ``propagation_emulator`` with instances ``u_group0`` to ``u_group3``. The
+function is that of release 1.2 for 16 channels, at 800 MHz with every limit
+of the 32-channel part. Everything not named here is as in the sections above,
+with groups 0 to 3 only.
+
+Ports
+~~~~~
+
+Lane k (0 to 3) feeds group k, so the lanes shrink to ``lane_valid[3:0]``,
+``lane_slot[7:0]`` and ``lane_sample[95:0]``, with the bit positions of section
+"Sample format and interleave". Channel 4k+s is slot s of group k. The band
+outputs, the register port, the clocks, the resets, ``scan_en`` and
+``test_mode`` keep their names and widths. There are ten scan chains,
+``scan_in[9:0]`` and ``scan_out[9:0]``: chains 2k and 2k+1 run through group
+k, chain 8 through the top's clk_core flops and chain 9 through its clk_reg
+flops.
+
+Band sums
+~~~~~~~~~
+
+The hub sums the running groups' outputs of each band over the four slots of
+an instant as in section "Band sums" and keeps the 32-channel part's scaling,
+``acc >>> 2``, so that a channel reaches the converter at the same level on
+both products. Sixteen 16-bit channels on one band give acc from
+16 x -32,768 = -524,288 to 16 x 32,767 = 524,272, so ``acc >>> 2`` lies in
+-131,072 to 131,068 and always fits the 18-bit output. The derivative has no
+clamp and no saturation flags, and ``STATUS[18:16]`` reads zero. All 16
+channels at -32,768 on one band give -131,072 on that band, and all at
++32,767 give 131,068.
+
+Registers
+~~~~~~~~~
+
+Targets 0 to 3 are the groups. Targets 4 to 7 have no group behind them:
+an access to them is acknowledged, a read returns zero and a write is
+ignored, as for an unused target, so software written for the 32-channel
+part never waits on a missing group. ``GROUP_RUN[3:0]`` holds the run bits,
+and ``GROUP_RUN[7:4]`` and ``STATUS[15:12]`` read zero. ``ID`` reads
+0x50454D22, as in release 1.2. The top register ``CHANNELS`` at offset 0x010
+tells the products apart: it reads 0x00000410 on the derivative (bits 7:0 the
+channel count, 16, and bits 11:8 the group count, 4), and zero on the
+32-channel part, where the offset is unused.
+
+Latency
+~~~~~~~
+
+The pipeline is that of the 32-channel part, so the latency is fixed at
+25 + 4N cycles, 33 with two allpass sections, against the limit of 36.
+``ALLPASS_SECTIONS`` stays 2, since the partition is reused as built.
