@@ -189,3 +189,4 @@ include handoff.mk
 include recovery.mk
 include speed900.mk
 include spare.mk
+include derivative.mk

@@ -106,7 +106,7 @@ Chain 8 takes the top's clk_core flops and chain 9 its clk_reg flops, stitched
 by location after global placement and again leaf by leaf along the clock
 tree, and no chain ends on a synchronizer's inner stage. Hold in shift is
 repaired with the rest. The spare modules of release 1.4 (13 cells each,
-named ``spare_*``, described in "Spare cells and a metal-only ECO") enter in
+named ``spare_*``, described in "Spare cells and the first metal change, release 1.4") enter in
 layout, as they did there, and not in the RTL. Their sites are a greedy cover
 of every row of the top's floorplan within 17 um, so that every logic cell of
 the top lies within 20 um of a module, and the modules are placed after the

@@ -32,7 +32,10 @@ def read_lef(paths):
     return sizes, blocks
 
 
-def read_def(path, sizes, blocks, rows=None):
+UNPLACED = re.compile(r"^\s*-\s+\S+\s+\S+(\s+\+\s+REGION\s+\S+)?\s*;")
+
+
+def read_def(path, sizes, blocks, rows=None, rows_only=False):
     units, die, cells, obstacles = None, None, [], []
     expected, seen, inside = None, 0, False
     for line in open(path):
@@ -57,6 +60,9 @@ def read_def(path, sizes, blocks, rows=None):
             inside = False
         elif inside and line.lstrip().startswith("-"):
             match = COMPONENT.match(line)
+            if not match and rows_only and UNPLACED.match(line):
+                seen += 1
+                continue
             if not match:
                 sys.exit(f"spare_sites: unparsed component line: {line.strip()}")
             seen += 1
@@ -69,7 +75,7 @@ def read_def(path, sizes, blocks, rows=None):
             left, bottom = float(x) / units, float(y) / units
             if master in blocks:
                 obstacles.append((left, bottom, left + width, bottom + height))
-            elif not PHYSICAL.match(master):
+            elif not PHYSICAL.match(master) and not rows_only:
                 cells.append((left + width / 2, bottom + height / 2))
     if expected is None or seen != expected:
         sys.exit(f"spare_sites: read {seen} of {expected} components")
@@ -132,13 +138,15 @@ def main():
     parser.add_argument("--margin", type=float, default=3.0, help="um kept from blocks and macros")
     parser.add_argument("--rows", action="store_true",
                         help="cover every row as well as the cells, at points 2 um apart")
+    parser.add_argument("--rows-only", action="store_true",
+                        help="cover the rows alone, on a floorplan whose logic cells are not placed yet")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     sizes, blocks = read_lef(args.lef)
-    rows = [] if args.rows else None
-    die, cells, obstacles = read_def(args.def_file, sizes, blocks, rows)
-    if args.rows:
+    rows = [] if args.rows or args.rows_only else None
+    die, cells, obstacles = read_def(args.def_file, sizes, blocks, rows, args.rows_only)
+    if rows is not None:
         cells += [point for point in rows
                   if not any(x0 <= point[0] <= x1 and y0 <= point[1] <= y1 for x0, y0, x1, y1 in obstacles)]
     if not cells:
@@ -152,7 +160,7 @@ def main():
                   f"written by scripts/spare_sites.py\n")
         for number, (x, y) in enumerate(sites):
             out.write(f"spare_{number:03d} {x:.3f} {y:.3f}\n")
-    print(f"spare_sites: {len(sites)} sites cover {len(cells)} logic cells{' and row points' if args.rows else ''} "
+    print(f"spare_sites: {len(sites)} sites cover {len(cells)} logic cells{' and row points' if args.rows else ''}{' (row points)' if args.rows_only else ''} "
           f"within {args.reach} um")
 
 

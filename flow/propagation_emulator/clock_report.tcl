@@ -3,7 +3,7 @@
 # less the mean of all registers, as sign-off's port skew takes them.
 
 set stream [open $reports/${stage}_clock_tree.rpt w]
-set partition_names [lmap group {0 1 2 3 4 5 6 7} {string cat u_group$group/clk_core}]
+set partition_names [lmap cell [get_cells -filter "ref_name == channel_group" u_group*] {string cat [get_full_name $cell]/clk_core}]
 set early_names [tree_pins clock_early]
 set late_names [tree_pins clock_late]
 puts $stream [format "%-6s %-28s %-24s %-24s %s" scene "partition pins, late ps" "late tree, late ps" "early tree, late ps" "port registers from mean ps"]
