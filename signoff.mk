@@ -44,8 +44,9 @@ EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)
 # and parallel stages met their files before they stood. Then three lanes
 # run side by side. The first signs off release 1.0 of both levels, the
 # release 1.1 ECO of the top, and the release 1.2 partition and the top with
-# it; the second both levels of the 900 MHz grade, its spare base at both
-# levels and the metal change of the spare top; the third runs every
+# it, and the sixteen-channel derivative; the second both levels of the
+# 900 MHz grade, its spare base at both levels and the metal change of the
+# spare top; the third runs every
 # release's own scripts, one at a time, since they share the stamps of the
 # sources, on the layouts as built. The later tops' configurations take the
 # partition's power from the partition's run, so each committed file is
@@ -58,8 +59,9 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 LAYOUT_JOBS ?= 1
 SIGNOFF_LAYOUTS := synth-group place-group final-group views-group synth-top place-top final-top eco-final lp-final \
-	lp-views lp-top sg-final sg-views sg-top-final sg-equivalence sp-final sp-views sp-top-final sp-eco-final
-SIGNOFF_OWN_SCRIPTS := own-checks own-checks-lp1 own-checks-900 own-checks-spare own-checks-metal-eco test-spare-field
+	lp-views lp-top sg-final sg-views sg-top-final sg-equivalence sp-final sp-views sp-top-final sp-eco-final dv-final
+SIGNOFF_OWN_SCRIPTS := own-checks own-checks-lp1 own-checks-900 own-checks-spare own-checks-metal-eco test-spare-field \
+	own-checks-16
 # Own scripts that read sign-off's reports
 OWN_DEFERRED ?=
 
@@ -79,6 +81,8 @@ signoff:
 		run $(LP_NAME) || failed=1; \
 		check check-release12-config || failed=1; \
 		run $(LP_TOP_NAME) || failed=1; \
+		check check-derivative-config || failed=1; \
+		run $(DV_NAME) || failed=1; \
 		stamp "first lane ended, status $$failed"; \
 		return $$failed; \
 	}; \
@@ -119,7 +123,8 @@ signoff:
 # The drop split of every release, from the sign-off reports
 ir-split-all:
 	@failed=""; \
-	for vars in "" "$(LP_CHECK_VARIABLES)" "$(SG_CHECK_VARIABLES)" "$(SP_CHECK_VARIABLES)" "$(SP_ECO_CHECK_VARIABLES)"; do \
+	for vars in "" "$(LP_CHECK_VARIABLES)" "$(SG_CHECK_VARIABLES)" "$(SP_CHECK_VARIABLES)" "$(SP_ECO_CHECK_VARIABLES)" \
+		"$(DV_CHECK_VARIABLES)"; do \
 		$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $$vars ir-split || failed="$$failed [$$vars]"; \
 	done; \
 	echo "drop split failed:$${failed:- none}"; \
