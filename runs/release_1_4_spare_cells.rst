@@ -439,3 +439,226 @@ on typical-only views. The spare flops hang on the free-running clock, often
 on leaves of their own, with less latency than the gated logic flops near
 them: a change that uses one next to gated flops must close that skew (row
 P3).
+
+Cause of the spare partition's added buffers
+--------------------------------------------
+
+The extra cells of the spare base come from one call, the setup repair in
+the tree stage (``flow/channel_group_900_spare/cts.tcl``). That call ran
+because the budgets of the ``cfg_rdata`` and ``cfg_ack`` outputs lost 16 ps
+of common clock path credit when the tree was built, and once it ran it
+resized and buffered the whole partition, not the failing outputs. Neither
+the spare modules nor the placement moved the path. To see the timing that
+repair started from, the tree stage was run again in a scratch folder from
+each placed database, with the release scripts and thread counts. Both runs
+gave tree databases equal byte for byte to the released ones (sha256
+dfeff060 and 025874f3), so the figures marked "replay" are those of the
+released run just before repair.
+
+Each output path is two cells long: the register in ``u_config``, an
+inverter and the output buffer. After placement, with ideal clocks, the
+worst of them had +69.3 ps in release 1.3 and +70.7 ps in the spare base
+(placement stage ``paths.rpt``). The 33 registers stand on average 0.7 um
+from their places in release 1.3 (1.9 um at most), and the output buffers
+1.8 um at most. The nearest spare module, ``spare_002``, stands west of the
+registers (x 43.4 to 51.3 um, y 1.1 to 4.6 um), its nearest cell 5.8 um
+from ``cfg_rdata[5]``. Its gates are tied off and none of its cells is on
+the path. Its two flops share a leaf, ``clknet_leaf_25_clk_core``, with
+three of the registers.
+
+The tree did not delay the launch by much either. The insertion delay at the
+33 launch registers, midway between early and late at SS, is 225.9 to
+226.6 ps in release 1.3 and 226.1 to 229.0 ps in the spare base, about 3 ps
+ahead of the mean arrival in both (replay). What changed is the register
+that the budgets count from. The constraints take the output delays from the
+clock pin of the register nearest the mean arrival at both corners, chosen
+when the tree stage reads them again after the tree. In release 1.3 that
+was ``u_records.complete[39]`` on the ungated branch of ``clk_core``, whose
+clock path shares the first four tree buffers, down to
+``clkbuf_2_0_0_clk_core``, with the ``cfg_rdata`` registers, so the timer
+credits 27.67 ps of common path pessimism. In the spare base it was
+``u_rotator.imaginary_upper[2]``, behind the datapath clock gate
+``u_config.u_datapath_gate``, which shares only ``clkbuf_0_clk_core`` and
+``clkbuf_leaf_0_clk_core``, and the credit fell to 11.68 ps. The two
+reference registers arrive within 0.2 ps of each other (203.7 and 203.9 ps
+late), so the credit alone took 16.0 ps from each output. The choice is a
+near tie. In release 1.3 the chosen register stood 0.35 ps from the mean and
+the next one, a gated register, 0.56 ps. The 50 spare flops hang on the
+ungated branch, ahead of the clock gates, and that branch was clustered anew
+with them (the ``cfg_rdata`` registers sit on five leaves instead of three),
+so that in the spare base no ungated register lay within 1 ps of the mean
+at both corners.
+
+At the worst output the scan chain adds to this. Restitching along the tree
+made ``cfg_rdata[26]`` feed the scan input of ``cfg_rdata[7]``, 6.6 um away,
+where in release 1.3 it fed ``cfg_rdata[20]``, 1.4 um away. Its output load
+rose from 2.27 to 3.22 fF and its clock to QN delay from 82.6 to 89.3 ps.
+Over the 33 outputs the mean slack fell by 17.9 ps: 16.0 ps of lost credit,
+2.3 ps of later launch, and 0.5 ps gained in the data path and the
+reference arrival (replay).
+
+The tree stage runs ``repair_timing -setup -setup_margin 10`` on all paths in
+both configurations. On a placed database the router aims 1 to 1.5% of the
+period (11 to 17 ps) beyond the margin, for the wires to come, so any end
+under about 21 to 27 ps counts as failing. In release 1.3 the worst end had
++35.5 ps and repair found nothing to do. In the spare base the 33
+``cfg_rdata`` and ``cfg_ack`` outputs were the only ends under the aim
+(+13.0 to +25.9 ps, the next being ``cfg_req`` at +42.2 ps). When setup
+repair runs before detailed routing, the router sizes all cells together for
+slack and area, whichever ends fail. It inserted 2,498 buffers, removed 281
+and resized 10,521 cells (4,920 up, 894 down, 4,707 to another threshold
+voltage), and ended at +27.3 ps (tree stage log). Between the databases
+before and after the call (replay), 2,470 repair buffers and inverters
+remain, and 2,417 of them sit behind a driver that had 100 ps or more of
+setup slack before repair. Only 39 sit at the ``cfg_rdata`` and ``cfg_ack``
+registers, 37 of them taking the next scan flop's input off the register's
+output and two driving the output path of ``cfg_rdata[10]`` and
+``cfg_rdata[22]``. Of the 7,980 cells that were changed to another cell,
+7,832 had 100 ps or more. The added cells come from setup repair, not from
+hold or slew repair. In the tree stage design repair added 40 buffers
+against 33, and hold repair 697 against 773.
+
+Two runs on the same replays confirm the chain. With release 1.3's
+reference register set on the spare base before repair, its worst output
+had +29.8 ps (28.65 ps of credit) and repair found nothing to do. With the
+spare base's reference register set on the release 1.3 database, the worst
+output had +20.9 ps, and the same call resized 10,461 cells and inserted 445
+buffers.
+
+.. list-table:: Release 1.3 against the spare base, ``cfg_rdata`` and ``cfg_ack`` outputs at SS and cells added
+   :header-rows: 1
+
+   * - figure (source)
+     - ``channel_group_900``
+     - ``channel_group_900_spare``
+   * - worst slack after placement (placement ``paths.rpt``)
+     - +69.3 ps
+     - +70.7 ps
+   * - worst slack after the tree, before repair (tree stage log)
+     - +35.5 ps, ``cfg_rdata[3]``
+     - +13.0 ps, ``cfg_rdata[26]``
+   * - the 33 outputs before repair (replay)
+     - +35.5 to +42.3 ps
+     - +13.0 to +25.9 ps
+   * - register the budgets count from (``6_cts_setup.rpt``)
+     - ``u_records.complete[39]``
+     - ``u_rotator.imaginary_upper[2]``
+   * - common path credit on the outputs (replay)
+     - 27.67 ps
+     - 11.68 ps
+   * - tree latency and skew (tree stage log)
+     - 223.6 to 230.4 ps, 6.8 ps
+     - 221.2 to 231.5 ps, 10.3 ps
+   * - insertion delay at the launch registers, midway (replay)
+     - 225.9 to 226.6 ps
+     - 226.1 to 229.0 ps
+   * - late launch arrival, mean of the 33 paths (replay)
+     - 250.8 ps
+     - 253.1 ps
+   * - worst slack after setup repair (tree stage log)
+     - +35.5 ps
+     - +27.3 ps
+   * - clock buffers (tree stage log)
+     - 268
+     - 281
+   * - design repair buffers, tree stage
+     - 33
+     - 40
+   * - setup repair, tree stage (inserted, removed, resized)
+     - 0, 0, 0
+     - 2,498, 281, 10,521
+   * - hold buffers, tree stage
+     - 773
+     - 697
+   * - setup repair, routing stage (inserted, removed)
+     - 135, 153
+     - 417, 608
+   * - hold buffers, routing stage
+     - 357
+     - 337
+   * - cells after placement, tree and final stage (``5_detail.def``, ``6_cts_summary.rpt``, ``final_summary.rpt``)
+     - 24,532, 25,584, 25,930
+     - 24,891, 28,102, 28,248
+
+.. list-table:: The spare base's 2,470 setup repair cells by the unit of the worst end behind them (replay)
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``u_delay``
+     - 500
+   * - ``u_farrow``
+     - 481
+   * - ``g_allpass``
+     - 398
+   * - ``u_ramp``
+     - 370
+   * - ``u_rotator``
+     - 290
+   * - ``u_records``
+     - 254
+   * - ``u_config``
+     - 92
+   * - spare flops (36 at ``SE``, 4 at ``SI``)
+     - 40
+   * - ``u_output``, ``u_input``
+     - 24, 13
+   * - ports (``cfg_rdata`` 2, ``out_*`` 3, ``scan_out`` 3)
+     - 8
+
+473 of these cells lie on paths from ``scan_en``, which the flow times as an
+input 400 ps into the cycle in the functional mode.
+
+The reference registers, from the tree stage's ``6_cts_setup.rpt`` of each
+configuration (release 1.3 on a ``cfg_req`` path, whose input delay counts
+from the same register, the spare base on ``cfg_rdata[6]``):
+
+.. code-block:: text
+
+        2    1.87   17.59   39.25  147.82 ^ clkbuf_2_0_0_clk_core/Y (BUFx2_ASAP7_75t_L)
+                    41.23    2.23  252.68 ^ u_records.complete[39]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+                           650.00  902.68 ^ input external delay
+
+.. code-block:: text
+
+        1    1.14   21.73   27.20 1187.74 ^ u_config.u_datapath_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                    34.56    0.35 1315.67 ^ u_rotator.imaginary_upper[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            11.74 1294.11   clock reconvergence pessimism
+                          -875.00  419.11   output external delay
+
+The worst output paths just before setup repair (replay), release 1.3 and
+then the spare base:
+
+.. code-block:: text
+
+                    45.35    1.20  251.02 ^ u_config.cfg_rdata[3]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                    35.14    1.70 1314.71 ^ u_records.complete[39]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+                            27.67 1309.08   clock reconvergence pessimism
+                                    35.46   slack (MET)
+
+.. code-block:: text
+
+                    45.27    0.20  252.56 ^ u_config.cfg_rdata[26]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+        2    3.22   47.25   89.33  341.89 v u_config.cfg_rdata[26]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+                    33.87    0.23 1314.90 ^ u_rotator.imaginary_upper[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            11.68 1293.29   clock reconvergence pessimism
+                                    12.98   slack (MET)
+
+We could not determine why the router buffered so much more in the spare
+base (2,498 buffers) than on the release 1.3 database with the spare base's
+reference register (445 buffers, from +20.9 ps). Its log gives no reason per
+cell, and the deeper start and the heavier register outputs are the only
+differences we found. The aim beyond the margin is known only as the range
+above. The final +27.3 ps fits its upper end, but the router does not report
+the value it used. The two check runs stop after setup repair and were
+neither routed nor signed off. Nor do we know which credit the real top
+supports. The top's register port does not sit on the partition's tree, so
+the credit against one partition register says nothing about it, and flat
+timing of the spare top passed either way (+24.4 ps).
+
+The released layouts stay as they are. A later layout that should hold its
+cell count would count the port budgets from a reference whose common path
+with the port registers does not depend on how the tree clusters, or without
+common path credit. It would also keep the port registers' scan hops within
+their cluster and limit the tree stage's setup repair to the cells of
+failing paths.
