@@ -38,8 +38,8 @@ max = 80.0
 
 # Faults of the derivative's logic, each planted in its copy of the sources
 [[fault]]
-name = "dv_missing_group_silent"
-build = "patch -s -p1 -d build/propagation_emulator_16/source < tests/faults/dv_missing_group_silent.patch"
+name = "dv_targets_alias"
+build = "patch -s -p1 -d build/propagation_emulator_16/source < tests/faults/dv_targets_alias.patch"
 fails = "bench"
 
 [[fault]]
