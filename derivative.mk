@@ -176,7 +176,7 @@ check-derivative-config: $(BUILD)/signoff/$(LP_NAME)/report.json $(DV_FLOORPLAN_
 # partition and the derivative's top; the layout checks below read their
 # databases directly.
 DV_OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split check-dv-floorplan check-dv-clock-layers \
-	check-dv-clock-slew spare-field-dv
+	check-dv-clock-slew spare-field-dv test-dv-floorplan
 DV_CHECK_VARIABLES := GROUP_FINAL=$(LP_FINAL_DIR)/final TOP_FINAL=$(DV_FINAL_DIR)/final TOP_SHIP=$(DV_NAME) \
 	GROUP_SIGNOFF=$(LP_NAME) CHECKS_DIR=$(BUILD)/checks/derivative_16 SDC_DIR=$(DV_SDC_DIR) XCHECK_SOURCE=$(DV_SOURCE)
 DV_EXISTING := $(DV_PLACE_DIR)/3_detail.odb $(DV_FINAL_DIR)/final.odb $(LP_PLACE_DIR)/5_detail.odb $(LP_FINAL_DIR)/final.odb \
@@ -225,3 +225,11 @@ test-dv-floorplan: $(DV_PLACE_DIR)/3_detail.odb
 		PARTITION_LEF=$(LP_VIEWS_DIR)/$(GROUP).lef tests/scripts/test_check_derivative_floorplan.sh
 
 .PHONY: check-dv-floorplan test-dv-floorplan
+
+# Picture of the routed top, with its spare modules
+.PHONY: picture-16
+picture-16: $(DV_FINAL_DIR)/final.odb
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(DV_FINAL_DIR)/final.def RESOLUTION=0.45 AREA="0 0 335.124 170.37" \
+		PARTITION_LEF=$(LP_VIEWS_DIR)/$(GROUP).lef PICTURE=runs/$(DV_NAME).png $(PIN) openroad -gui -no_init -exit \
+		flow/spare/picture.tcl > $(DV_REPORTS)/picture.log 2>&1 || { tail -20 $(DV_REPORTS)/picture.log; exit 1; }
+	@grep "^picture:" $(DV_REPORTS)/picture.log
