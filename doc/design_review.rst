@@ -20,7 +20,12 @@ come from a review of the spare-cell and metal-change plan (section "Spare
 cells and the first metal change, release 1.4" of the documents) against the
 requirements, made on the plan and on the first spare layouts of both
 levels, before the metal change was written and before the spare top was
-signed off.
+signed off. Rows D1 to D4 come from the review of the plan's section on the
+sixteen-channel derivative and its locked limits, and rows D5 to D10 from a
+review of the derivative's plan (section "Sixteen-channel derivative,
+release 1.5" of the documents, with the specification's and the
+interface's sections on it) against the requirements, made before the
+first layout of the derivative's top.
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +682,12 @@ signed off.
        spare partition started timing repair at 13.0 ps of setup slack on
        the ``cfg_rdata`` outputs where release 1.3 had 35.5 ps, and repair
        inserted 2,498 buffers and resized 10,521 cells to reach 27 ps, with
-       the 10 ps margin of release 1.3. Power and cells by class are
+       the 10 ps margin of release 1.3. The slack fell because the
+       budgets of those outputs count from the register nearest the mean
+       clock arrival, which the tree moved onto the gated branch, and lost
+       16 ps of common clock path credit; once started, repair sized the
+       whole partition (run record of release 1.4, "Cause of the spare
+       partition's added buffers"). Power and cells by class are
        recorded against release 1.3, and both spare configurations keep
        the power goals of 23.9 mW and 197.4 mW.
      - Sign-off ``power`` and goals of both spare levels; the run record's
@@ -732,3 +742,107 @@ signed off.
        modules, their members and places, and the ID of each revision.
      - ``make handoff-spare``; section "Spare cells and metal changes" of
        the integration notes.
+   * - D1
+     - Sixteen 16-bit channels on one band sum to at most 524,272 and at
+       least -524,288, so ``acc >>> 2`` never leaves -131,072 to 131,071.
+       A clamp and sticky saturation flags could never act, their branches
+       could not be covered and mutants in them could not be caught.
+     - high
+     - The band sum keeps the 32-channel part's scaling without clamp or
+       flags, and ``STATUS[18:16]`` reads zero. The bound is stated in the
+       specification and the interface.
+     - The bench's ``band_extremes`` run, with all 16 channels on one band
+       at -32,768 and at +32,767 (sums -131,072 and 131,068, flags zero);
+       coverage and mutants of ``propagation_emulator_16``.
+   * - D2
+     - Keeping the scan ports' widths kept 18 chains where two a group and
+       two at the top make ten, so eight chains would be empty or carved
+       out of the top's flops.
+     - medium
+     - ``scan_in[9:0]`` and ``scan_out[9:0]``, chains 2k and 2k+1 through
+       group k, chain 8 for the top's ``clk_core`` flops and chain 9 for
+       its ``clk_reg`` flops.
+     - The project's scan shift simulation through every chain of the
+       derivative.
+   * - D3
+     - The top's own cells were planned at 7,000, but the 32-channel top's
+       16,171 halved class by class give about 8,100 before the register
+       port, the epoch timer and the resets, which do not halve, and the
+       spare modules add more.
+     - medium
+     - Planned 9,000 in the plan and in the locked limits.
+     - Cells by class in the derivative's run record against the plan.
+   * - D4
+     - A die of 380 to 400 by 170 um with a goal of 70,000 um2 would leave
+       a hub column of 45 to 85 um about 5% used, and the goal would
+       accept a die a fifth larger than needed.
+     - medium
+     - The hub column is sized from the hub's synthesized cells, at least
+       16 um: about 335 to 360 by 170 um, aspect about 2, goal at most
+       62,000 um2.
+     - Sign-off goal ``die_area_um2``; the floorplan arithmetic in the run
+       record; the project's floorplan check of the derivative.
+   * - D5
+     - The locked limits set ``cells = 18000`` where the plan counts
+       9,000, so the size bar (1.5 times the setting) lets the synthesized
+       top reach 27,000 cells, where 1.5 times the plan is 13,500.
+     - medium
+     - No change to the locked limits, which every level writes the same
+       way (52,000 for the partition's planned 26,000, 24,000 for the
+       32-channel top's 12,000). The synthesized top holds 4,471 cells,
+       a third of the stricter bar, and the run record counts the routed
+       top's cells class by class against the plan of 9,000.
+     - Sign-off ``size`` of ``propagation_emulator_16`` (figure
+       ``synth_cells``); the run record's cell table.
+   * - D6
+     - The plan's power goal of 80.0 mW is not among the locked limits, and
+       a top that drew 7.0 mW of its own would pass every check at
+       80.6 mW.
+     - low
+     - The derivative's configuration carries the goal ``power_mw`` at most
+       80.0 mW at TT on the workload, and the plan says so.
+     - Sign-off ``power`` and ``goals`` of ``propagation_emulator_16``.
+   * - D7
+     - The specification counted 12 VDD and 13 VSS supply straps of 24
+       pieces in the partition, where the abstracts of releases 1.0 and
+       1.2 have 13 of each of 25 pieces (325 a rail), and placed the
+       partition's clock pin at the middle of its south edge, where it
+       stands 47.532 um from the west edge. A row buffer over the channel
+       between the columns would drive 94.9 um west and 52.6 um east.
+     - low
+     - The specification gives the abstract's supply pins. The
+       derivative's tree stands about the midpoint of a row's two clock
+       pins (x = 141.42 um), 73.7 um from each, and the M7 straps and
+       partition connections are those of the 32-channel top, whose
+       columns have the same offset.
+     - Sign-off ``grid`` and ``ir`` of ``propagation_emulator_16``; the
+       partition pins' clock arrivals in the tree stage report.
+   * - D8
+     - The plan hung the register port's pin registers on ``clk_core``'s
+       early tree, but the register port is timed on ``clk_reg``.
+     - low
+     - Only the lane, strobe and band pin registers take ``clk_core``'s
+       early tree. The register port's pin registers are on ``clk_reg``'s
+       own tree, and their port skew is counted on that clock.
+     - Sign-off ``clocks`` (port skew on both clocks).
+   * - D9
+     - The plan named spare modules of release 1.4 without saying where
+       they come from. A build from the stated sources has none, and
+       cells added after synthesis could meet the structure and
+       equivalence checks unlisted.
+     - low
+     - The modules enter in layout after the first global placement, at
+       sites that cover every row of the top's floorplan within 17 um, as
+       in release 1.4, and need no entry in the configuration there.
+     - The project's spare-field report on the derivative; sign-off
+       ``structure``, ``equiv`` and ``rtl`` of ``propagation_emulator_16``.
+   * - D10
+     - No test was planned for ``CHANNELS`` reading 0x00000410, targets 4 to
+       7 answering as unused, or ``GROUP_RUN[7:4]``, ``STATUS[15:12]`` and
+       ``STATUS[18:16]`` reading zero. A port that never answered target 5
+       would pass a bench that uses only targets 0 to 3 and 8.
+     - low
+     - The derivative's bench checks each of them in its registers run,
+       and a planted fault makes targets 4 to 7 alias groups 0 to 3.
+     - The bench's ``registers`` run; sign-off ``faults``
+       (``dv_targets_alias``, ``dv_channels_value``).
