@@ -43,12 +43,16 @@ second one ends with the channel west of the hub) and the hub column:
 20.16 + 2 x 147.456 + W = 315.072 + W um. The hub column takes the band
 combiner, the turn of the four groups' outputs to the band pins, the hub's
 share of repeaters and clock buffers, and its spare modules. Its width is
-sized from the hub's synthesized cell area A at a utilization u of its rows,
-W = A / (u x 170.370), and is at least 16 um so that its rows get taps. The
-run record gives A from the synthesis of the derivative's top, the chosen u
-and the resulting die. With A near 600 um2 and u near 20% the column is about
-18 um, which gives a die of about 333 by 170 um (aspect 1.96 and about
-56,700 um2, under the goal of 62,000).
+sized from the hub's synthesized cell area A at a utilization u of its rows
+above the south strip, which are 150.21 um tall, W = A / (u x 150.21), and is
+at least 16 um so that its rows get taps. The hub's cells are its registers
+and the gates whose every load is in the hub or is a band output, as the
+floorplan gathers them: 3,242 cells of 531.8 um2 with their scan flops. We
+take u = 18%, against about 8% in the 32-channel top's hub slot (its
+synthesized hub of about 860 um2 with scan flops in 11,005 um2), because the hub is the densest logic of the top and its column also takes the
+turn of eight output buses to the band pins. That gives W = 19.67 um, taken
+as 20 um (20.052 um in whole sites), and a die of 335.124 by 170.370 um,
+57,095 um2 with an aspect of 1.97, under the goal of 62,000 um2.
 
 The top's cells stand only in the west strip (lane and epoch registers, 20.16
 um), the south strip (register port and reset synchronizers, 20.16 um), the
