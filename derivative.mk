@@ -233,3 +233,12 @@ picture-16: $(DV_FINAL_DIR)/final.odb
 		PARTITION_LEF=$(LP_VIEWS_DIR)/$(GROUP).lef PICTURE=runs/$(DV_NAME).png $(PIN) openroad -gui -no_init -exit \
 		flow/spare/picture.tcl > $(DV_REPORTS)/picture.log 2>&1 || { tail -20 $(DV_REPORTS)/picture.log; exit 1; }
 	@grep "^picture:" $(DV_REPORTS)/picture.log
+
+# Hand-off of the derivative: the release 1.2 partition's views as built for
+# it, and the derivative's top
+.PHONY: handoff-16
+handoff-16:
+	$(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory HANDOFF_RELEASE=1.5 HANDOFF_PARTITION=$(LP_NAME) \
+		HANDOFF_TOP=$(DV_NAME) HANDOFF_DIR=$(BUILD)/handoff_16 HANDOFF_SDC_DIR=$(DV_SDC_DIR) HANDOFF_PARTITION_SDC_DIR=constraints \
+		HANDOFF_OWN_CHECKS=own-checks-16 HANDOFF_CHECKS_DIR=$(BUILD)/checks/derivative_16 HANDOFF_PARTITION_PREFIX=check-lp- \
+		HANDOFF_TOP_PREFIX=check-dv- HANDOFF_TOP_STAGE_INPUTS=$(DV_ROUTE_DIR)/7_hold.odb handoff handoff-check

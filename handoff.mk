@@ -14,6 +14,10 @@ HANDOFF_MODES := func shift
 # slots of the release 1.1 top, whose layout is unchanged.
 HANDOFF_RELEASE := 1.2
 HANDOFF_SDC_DIR := constraints
+# The sixteen-channel derivative takes the partition's constraints from a
+# folder other than the top's.
+HANDOFF_PARTITION_SDC_DIR ?= $(HANDOFF_SDC_DIR)
+handoff_sdc_dir = $(if $(filter $(GROUP),$(1)),$(HANDOFF_PARTITION_SDC_DIR),$(HANDOFF_SDC_DIR))
 HANDOFF_PARTITION := $(GROUP)_lp1
 HANDOFF_TOP := $(TOP_LEVEL)_lp1
 signoff_name = $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_TOP),$(HANDOFF_PARTITION))
@@ -112,7 +116,7 @@ endef
 # sessions also check its database against the shipping partition's abstract.
 define handoff_view
 	@mkdir -p $(@D) $(dir $(LOG))
-	env PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$(VIEW) LEVEL=$(LEVEL) DATABASE=$(call final_of,$(LEVEL)).odb OUT=$@ SDC_DIR=$(HANDOFF_SDC_DIR) \
+	env PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$(VIEW) LEVEL=$(LEVEL) DATABASE=$(call final_of,$(LEVEL)).odb OUT=$@ SDC_DIR=$(call handoff_sdc_dir,$(LEVEL)) \
 		$(if $(filter $(TOP_LEVEL),$(LEVEL)),PARTITION_LEF=$(HANDOFF_PARTITION_LEF)) \
 		$(VIEW_ENV) $(ROUTER) $(HANDOFF_FLOW)/views.tcl > $(LOG) 2>&1 || { tail -20 $(LOG); rm -f $@; exit 1; }
 	@grep "^views:" $(LOG) || true
@@ -172,9 +176,9 @@ HANDOFF_TIMING := $(HANDOFF_FLOW)/views.tcl constraints/derate.tcl constraints/t
 
 define handoff_lib
 $(HANDOFF_DIR)/lib/$(1)_$(2).lib: $(call final_of,$(1)).odb $(call final_stamp,$(1)) $(HANDOFF_DIR)/spef/$(1)_$(2).spef \
-	$(HANDOFF_SDC_DIR)/$(1).func.sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_$(2).lib $(HANDOFF_PARTITION_LEF))
+	$(call handoff_sdc_dir,$(1))/$(1).func.sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_$(2).lib $(HANDOFF_PARTITION_LEF))
 	$$(handoff_view)
-	$$(call handoff_record,lib/$(1)_$(2).lib,$$(filter-out $(HANDOFF_TIMING) %.sha %.lef,$$^),$$$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=lib CORNER=$(2): write_timing_model from $(HANDOFF_SDC_DIR)/$(1).func.sdc without set_driving_cell and with the test pins free)
+	$$(call handoff_record,lib/$(1)_$(2).lib,$$(filter-out $(HANDOFF_TIMING) %.sha %.lef,$$^),$$$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=lib CORNER=$(2): write_timing_model from $(call handoff_sdc_dir,$(1))/$(1).func.sdc without set_driving_cell and with the test pins free)
 $(HANDOFF_DIR)/lib/$(1)_$(2).lib: VIEW := lib
 $(HANDOFF_DIR)/lib/$(1)_$(2).lib: LEVEL := $(1)
 $(HANDOFF_DIR)/lib/$(1)_$(2).lib: LOG := $(HANDOFF_LOGS)/lib/$(1)_$(2).log
@@ -186,7 +190,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 # Constraints by level and mode, with their derate and slew scripts
 define handoff_sdc
 $(HANDOFF_DIR)/sdc/$(1).$(2).sdc: $(call final_of,$(1)).odb $(call final_stamp,$(1)) $(HANDOFF_DIR)/spef/$(1)_SS.spef \
-	$(HANDOFF_SDC_DIR)/$(1).$(2).sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_SS.lib $(HANDOFF_PARTITION_LEF))
+	$(call handoff_sdc_dir,$(1))/$(1).$(2).sdc $(HANDOFF_TIMING) $(if $(filter $(TOP_LEVEL),$(1)),$(HANDOFF_DIR)/lib/$(GROUP)_SS.lib $(HANDOFF_PARTITION_LEF))
 	$$(handoff_view)
 	$$(call handoff_record,sdc/$(1).$(2).sdc,$$(filter-out $(HANDOFF_TIMING) %.sha %.lef,$$^),$$$$(ROUTER) $(HANDOFF_FLOW)/views.tcl VIEW=sdc MODE=$(2): write_sdc at SS with derates and slew limits left to the scripts)
 $(HANDOFF_DIR)/sdc/$(1).$(2).sdc: VIEW := sdc
