@@ -77,6 +77,23 @@ propagation_emulator,setup_slack_ns,0.124175
 propagation_emulator,synth_cells,7314
 propagation_emulator,timed_endpoints,9539
 propagation_emulator,wire_length_um,233028
+propagation_emulator_16,bench_allpass_sections,2
+propagation_emulator_16,bench_channel_rate_msps,200
+propagation_emulator_16,bench_latency_cycles,33
+propagation_emulator_16,cell_area_um2,1284.26
+propagation_emulator_16,core_area_um2,57095.1
+propagation_emulator_16,die_area_um2,57095.1
+propagation_emulator_16,excepted_endpoints,4633
+propagation_emulator_16,exceptions,21
+propagation_emulator_16,hold_slack_ns,0.009856
+propagation_emulator_16,latency_headroom_cycles,3
+propagation_emulator_16,max_delays_ns,18.575
+propagation_emulator_16,period_ns,1.25
+propagation_emulator_16,power_mw,77.315
+propagation_emulator_16,setup_slack_ns,0.119105
+propagation_emulator_16,synth_cells,4471
+propagation_emulator_16,timed_endpoints,6833
+propagation_emulator_16,wire_length_um,111874
 propagation_emulator_900,bench_allpass_sections,2
 propagation_emulator_900,bench_channel_rate_msps,225
 propagation_emulator_900,bench_latency_cycles,33
