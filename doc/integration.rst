@@ -392,6 +392,52 @@ manifest as the release views above, and reads them back.
 
 .. include:: generated/spare_modules.rst
 
+Sixteen-channel derivative
+--------------------------
+
+The derivative of release 1.5, ``propagation_emulator_16``, serves 16
+channels with four release 1.2 partitions under a top of its own (run record
+"Release 1.5: sixteen-channel derivative"). It keeps the 32-channel part's
+clocks, modes, port budgets, derates and transitions, so a chip that takes
+either product sees the same timing at the same pin names. The lanes shrink
+to four and the scan interface to ten chains. The die is 335.124 by
+170.370 um (57,095 um2), with the partitions in a 2 by 2 grid and the hub
+in a 20 um column at the east edge.
+
+.. include:: generated/derivative_16/pins.rst
+
+Lane k's 27 pins stand on the west edge beside group k's row, the west group
+of a row in the lower half of its stretch, and ``epoch_strobe`` beside the
+channel between the rows. The band pins leave on the east edge between
+71.2 and 109.5 um, beside the hub column. The register port, clocks, resets
+and scan pins are on the south edge, with ``clk_core`` at x = 142.38 um
+below the tree's centre. Signal pins are on M4 (west and east) and M5
+(south), and the top routes on M1 to M7.
+
+Software tells the products apart by the ``CHANNELS`` register at offset
+0x010 of the top target, which reads 0x00000410 on the derivative (16
+channels, 4 groups) and zero on the 32-channel part, where the offset is
+unused. ``ID`` reads 0x50454D22 on both, as in release 1.2. Targets 4 to 7
+are answered as unused targets, so software written for 32 channels never
+waits on a missing group. The derivative has no ``band_saturated`` flags:
+sixteen channels on one band sum to -524,288 to 524,272, which the
+32-channel part's scaling maps to -131,072 to 131,068, inside the 18-bit
+output, and ``STATUS[18:16]`` reads zero.
+
+The power on the workload at TT is 77.3 mW (goal 80.0), of which the four
+partitions draw 73.6 mW and the top 3.73 mW. The bumps form an 8 by 4
+checkerboard at a 40 um pitch on the M8 and M9 mesh, 16 of each rail, and
+the static drop is 0.589% on VDD and 0.461% on VSS at the top and 0.400%
+in a partition, within the split of 2.0% and 0.9%.
+
+The top carries 45 spare modules of the release 1.4 kind (585 cells, named
+``spare_NNN_<member>``), spread over the strips, the horizontal channel and
+the hub column so that every logic cell of the top lies within 16.39 um of
+one. Their flops are on chains 8 and 9 and the free-running clocks. The
+partitions have no spare cells, since they are release 1.2's. ``make
+handoff-16`` writes the views of the derivative's top with those of the
+release 1.2 partition into ``build/handoff_16/`` and reads them back.
+
 Estimates and open points
 -------------------------
 
