@@ -439,3 +439,23 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 4,168 and 2,261.5
      - 28,248 and 18,075
+   * - :doc:`release_1_5_derivative`
+     - top, sixteen-channel derivative
+     - four release 1.2 partitions under a new top, to GDS, SIGNOFF PASS with ``--record``
+     - 119.1
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 1,284.3
+     - 9,910
+   * - :doc:`mutants_release_1_5`
+     - top, sixteen-channel derivative
+     - coverage and mutants of the derivative; two survivors caught by new tests, four traced to the ports
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     -
