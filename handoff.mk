@@ -260,8 +260,9 @@ HANDOFF_READBACK := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECK_DIR)/gds_$
 	$(HANDOFF_CHECK_DIR)/timing_$(level)_SS_shift.pass)
 HANDOFF_COMPARE := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECK_DIR)/compare/$(level).pass)
 
-# The top's eight partitions, from their hand-off views
+# The top's partitions (eight, or four in the derivative), from their hand-off views
 handoff_blocks = $(if $(filter $(TOP_LEVEL),$(1)),$(2))
+HANDOFF_PARTITIONS ?= 8
 
 handoff-readback: $(HANDOFF_READBACK)
 handoff-compare: $(HANDOFF_COMPARE)
@@ -276,12 +277,12 @@ endef
 
 $(HANDOFF_CHECK_DIR)/gds_%.pass: $(HANDOFF_DIR)/gds/%.gds $(HANDOFF_LEF) $(HANDOFF_FLOW)/gds_check.py
 	$(call handoff_checked,$(KLAYOUT) -zz -rd gds=$< -rd lef=$(HANDOFF_DIR)/lef/$*.lef -rd level=$* \
-		$(call handoff_blocks,$*,-rd block=$(GROUP) -rd block_lef=$(HANDOFF_DIR)/lef/$(GROUP).lef -rd instances=8) \
+		$(call handoff_blocks,$*,-rd block=$(GROUP) -rd block_lef=$(HANDOFF_DIR)/lef/$(GROUP).lef -rd instances=$(HANDOFF_PARTITIONS)) \
 		-r $(HANDOFF_FLOW)/gds_check.py)
 
 $(HANDOFF_CHECK_DIR)/layout_%.pass: $(HANDOFF_DIR)/def/%.def $(HANDOFF_LEF) $(HANDOFF_FLOW)/layout_check.tcl
 	$(call handoff_checked,env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$* DEF=$< LEF=$(HANDOFF_DIR)/lef/$*.lef \
-		BLOCKS="$(call handoff_blocks,$*,$(HANDOFF_DIR)/lef/$(GROUP).lef)" INSTANCES="$(call handoff_blocks,$*,$(GROUP):8)" \
+		BLOCKS="$(call handoff_blocks,$*,$(HANDOFF_DIR)/lef/$(GROUP).lef)" INSTANCES="$(call handoff_blocks,$*,$(GROUP):$(HANDOFF_PARTITIONS))" \
 		$(ROUTER) $(HANDOFF_FLOW)/layout_check.tcl)
 
 # Each model and SPEF with the logical netlist and the functional constraints
