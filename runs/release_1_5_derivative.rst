@@ -273,6 +273,23 @@ survivors of the first draw got new tests. The four left lie in the release
 the RTL and each mutated netlist over the twelve runs found no difference
 at the ports.
 
+Hand-off
+--------
+
+``make handoff-16`` writes the views of the derivative's top and of the
+release 1.2 partition into ``build/handoff_16/`` (GDS, DEF, netlists, LEF,
+SPEF and Liberty at SS, TT and FF, SDC of both modes) and reads each back:
+the GDS and layout checks find the four partitions, the timing checks pass at
+every corner, and the models lie within the tolerance of the routed layouts::
+
+    compare: channel_group PASS, largest difference 4.62 ps late (tolerance 10), 0.28 ps early (tolerance 2), 0 figures out
+    compare: propagation_emulator PASS, largest difference 5.63 ps late (tolerance 10), 0.45 ps early (tolerance 2), 0 figures out
+
+The first attempt stopped on the release 1.2 partition's clock reports,
+which were older than its final database, and the second on the GDS check,
+which expected eight partitions; the partition's clock checks were run again
+and the count is now a setting of the hand-off.
+
 What failed on the way
 ----------------------
 
