@@ -125,8 +125,13 @@ Size
 The top's own cells are planned at 9,000: the 32-channel top's 16,171 halved
 class by class (clock buffers, flops, logic, hold cells and repeaters), with
 the register port, the epoch timer and the resets whole, and about 60 spare
-modules. The whole derivative then holds 4 x 25,851 + 9,000 = 112,404 cells.
-The run record compares the measured count with this plan class by class.
+modules. The routed top holds 9,910, 10% more: the flops and logic of the register
+port, the epoch timer and the resets do not halve, the hold cells come to
+1,127 against 694, and the 45 spare modules bring 585 cells where 60 were
+guessed. The plan's figure is corrected to that count, so the whole
+derivative holds 4 x 25,851 + 9,910 = 113,314 cells (run record "Release
+1.5: sixteen-channel derivative", section "Power and cells", gives the
+classes).
 
 Checks
 ------
