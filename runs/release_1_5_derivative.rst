@@ -87,7 +87,8 @@ Figures
      - ``make own-checks-16`` (flat-timing)
    * - transition, data
      - 90 ps
-     - met at every corner and mode
+     - 86.9 ps (SS), 64.4 ps (TT), 53.5 ps (FF), both modes, at
+       ``band_sample[15]``
      - sign-off ``electrical``
    * - transition, clocks
      - 60 ps
