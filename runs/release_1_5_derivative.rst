@@ -129,7 +129,7 @@ Figures
 
 The own scripts pass on the derivative (``make own-checks-16``): scan shift
 through all ten chains (partition chains of 2,180 and 2,179 flops, chain 8 of
-1,125 and chain 9 of 94), the four-state reset check (25 of 25), flat timing
+1,125 and chain 9 of 94), the four-state reset check (26 of 26), flat timing
 in both modes at SS, FF and TT, the SLVT share, the drop split, the floorplan
 check and its test, clock transition and trunk layers, and the spare-field
 report.
