@@ -434,8 +434,11 @@ The top carries 45 spare modules of the release 1.4 kind (585 cells, named
 ``spare_NNN_<member>``), spread over the strips, the horizontal channel and
 the hub column so that every logic cell of the top lies within 16.39 um of
 one. Their flops are on chains 8 and 9 and the free-running clocks. The
-partitions have no spare cells, since they are release 1.2's. ``make
-handoff-16`` writes the views of the derivative's top with those of the
+partitions have no spare cells, since they are release 1.2's.
+
+.. include:: generated/derivative_16/spare_modules.rst
+
+``make handoff-16`` writes the views of the derivative's top with those of the
 release 1.2 partition into ``build/handoff_16/`` and reads them back.
 
 Estimates and open points
