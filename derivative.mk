@@ -243,3 +243,6 @@ handoff-16:
 		HANDOFF_OWN_CHECKS=own-checks-16 HANDOFF_CHECKS_DIR=$(BUILD)/checks/derivative_16 HANDOFF_PARTITION_PREFIX=check-lp- \
 		HANDOFF_TOP_PREFIX=check-dv- HANDOFF_PARTITIONS=4 HANDOFF_TOP_STAGE_INPUTS=$(DV_ROUTE_DIR)/7_hold.odb \
 		handoff handoff-check
+
+# The spare map of the integration notes covers the derivative's top too.
+spare-map: $(DV_FINAL_DIR)/final.def

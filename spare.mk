@@ -438,7 +438,7 @@ handoff-spare:
 # Tables of the spare modules for the integration notes, release 1.4's and
 # the derivative's
 .PHONY: spare-map
-spare-map: $(SP_FINAL_DIR)/final.def $(SP_TOP_FINAL_DIR)/final.def $(DV_FINAL_DIR)/final.def scripts/spare_map.py
+spare-map: $(SP_FINAL_DIR)/final.def $(SP_TOP_FINAL_DIR)/final.def scripts/spare_map.py
 	python3 scripts/spare_map.py --level $(SP_GROUP_NAME) $(SP_FINAL_DIR)/final.def \
 		--level $(SP_TOP_NAME) $(SP_TOP_FINAL_DIR)/final.def --out doc/generated/spare_modules.rst
 	python3 scripts/spare_map.py --level $(DV_NAME) $(DV_FINAL_DIR)/final.def --out doc/generated/derivative_16/spare_modules.rst
