@@ -459,3 +459,13 @@ macros or partitions. Overflow is that of the last global placement.
      -
      -
      -
+   * - :doc:`make_signoff_release_1_5`
+     - both, releases 1.0 to 1.5, commit baeef67
+     - clean checkout to GDS, all ten layouts byte for byte, SIGNOFF PASS for all eleven configurations with the lock, every release's own scripts passed, exit status 0 after 195 min
+     - 119.1 (derivative)
+     - 0
+     - 9.9 (derivative)
+     - 0
+     - 0
+     - 1,284.3
+     - 9,910
