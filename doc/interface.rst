@@ -70,14 +70,16 @@ The port uses a four-phase handshake on clk_reg:
 4. The host may raise ``reg_req`` again once ``reg_ack`` is low.
 
 An access takes about eight clk_reg cycles. ``reg_ack`` and ``reg_rdata`` fall
-as soon as ``rst_reg_n`` falls, without waiting for a clk_reg edge, and are low
-while the register reset lasts. A core reset reaches the register side through
-a three-stage synchronizer, so ``reg_ack`` falls within four clk_reg cycles
-after ``rst_core_n`` falls and stays low until the core is out of reset again;
-it never changes outside the clk_reg timing. An access whose request is seen
-while the core is in reset is executed once after the core reset ends. An
+as soon as ``rst_reg_n`` or ``rst_core_n`` falls, without waiting for a clk_reg
+edge, and rise only at a clk_reg edge. They are low while the register reset
+lasts. After a core reset they stay low until the core is out of reset and its
+reset state has crossed back to clk_reg through a three-stage synchronizer, so
+``reg_ack`` never rises while the core is in reset. An access whose request is
+seen while the core is in reset is executed once after the core reset ends. An
 access that was executed before a core reset is not executed again; its
-acknowledge may be seen before the reset or after it ends.
+acknowledge may be seen before the reset or after it ends, and an acknowledge
+that is high when the reset comes is withdrawn with it and given again after
+it if ``reg_req`` is still high.
 
 Address map
 -----------

@@ -320,12 +320,17 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous to the clocks.
-Each domain's reset synchronizer asserts at once and releases after three clock
-edges; ``rst_reg_n`` also has a synchronizer in the clk_core domain for the core
-half of the register handshake. A second register after each synchronizer makes
-the assertion synchronous too: logic is reset one cycle after forwarding and
-acknowledgements stop, so no flop captures a half-asserted reset. In
-``test_mode`` the synchronizers are bypassed and the reset pins act directly.
+Each reset has a synchronizer in each clock domain. ``rst_core_n``'s in the
+clk_core domain resets the core, and its one in the clk_reg domain masks the
+acknowledge; ``rst_reg_n``'s reset the two halves of the register handshake.
+Every synchronizer asserts at once and releases after three clock edges. The
+outputs that a reset gates fall with its pin: ``band_valid`` and
+``band_sample`` with ``rst_core_n``, ``reg_ack`` and ``reg_rdata`` with either
+reset. Logic is reset from a second register after its synchronizer, which
+makes the assertion synchronous too, so no flop captures a half-asserted reset:
+the top's logic and request forwarding stop one cycle after the synchronizer
+asserts, and the groups are reset one cycle after that. In ``test_mode`` the
+synchronizers are bypassed and the reset pins act directly.
 
 ============ ============== ===========================================
 reset        minimum length what it clears
@@ -339,11 +344,11 @@ rst_reg_n    40 ns          register handshake state in both domains
 register side to see it through a three-stage synchronizer, and a register reset
 long enough to pass the core-side synchronizer and clear the handshake.
 
-A core reset alone stops the band outputs in the cycle in which ``rst_core_n``
-falls (``band_valid`` low), clears the datapath and records, and leaves the
-register handshake alone. An access that was not yet executed waits until the
-core is out of reset and is then executed once; ``reg_ack`` is low while the core
-is in reset. A register reset alone drops ``reg_ack`` in the cycle in which
+A core reset alone stops the band outputs and drops ``reg_ack`` as soon as
+``rst_core_n`` falls, clears the datapath and records, and leaves the register
+handshake alone. An access that was not yet executed waits until the core is
+out of reset and is then executed once; ``reg_ack`` is low while the core is in
+reset and rises only once the register side has seen the core out of reset. A register reset alone drops ``reg_ack`` in the cycle in which
 ``rst_reg_n`` falls, clears the handshake and leaves the core running. No port
 acknowledges a transfer while the logic behind it is in reset.
 
