@@ -175,10 +175,10 @@ as asynchronous arcs rather than clocked paths. The testbench checks that
 ``band_valid`` and ``reg_ack`` are low 1 ps after their reset pin falls. All
 other outputs are launched from their clock at all times.
 
-After a core reset ``band_valid`` stays low until the first instant after the
-first ``epoch_strobe``, and ``reg_ack`` stays low until the core's reset state
-has crossed back to clk_reg. The handshake through a reset is
-given in the interface document, section "Register port protocol".
+After a core reset ``band_valid`` is high again from the instant that starts
+with the first strobe after core reset, and ``reg_ack`` stays low until the
+core's reset state has crossed back to clk_reg. The handshake through a reset
+is given in the interface document, section "Register port protocol".
 
 In ``test_mode`` the synchronizers are bypassed, so the reset pins act on the
 logic directly and the gated outputs follow them both ways.

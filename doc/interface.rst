@@ -64,15 +64,27 @@ The port uses a four-phase handshake on clk_reg:
 1. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``. They must stay stable while ``reg_req`` is high.
 2. The port executes the access once in the clk_core domain and raises
-   ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high;
-   otherwise it is zero.
+   ``reg_ack``. ``reg_rdata`` carries a read's data while ``reg_ack`` is high
+   and is zero at all other times, a write's acknowledge included.
 3. The host lowers ``reg_req``. The port then lowers ``reg_ack``.
 4. The host may raise ``reg_req`` again once ``reg_ack`` is low.
 
-An access takes about eight clk_reg cycles. ``reg_ack`` and ``reg_rdata`` fall
-as soon as ``rst_reg_n`` or ``rst_core_n`` falls, without waiting for a clk_reg
-edge, and rise only at a clk_reg edge. They are low while the register reset
-lasts. After a core reset they stay low until the core is out of reset and its
+Let R be the clk_reg edge at which the port takes the access, with the core out
+of reset. That is the first edge that samples ``reg_req`` high, unless the
+previous access's done level is still on its way back through the clk_reg
+synchronizer, which happens when a request follows the previous acknowledge at
+once. The access is executed in the clk_core cycle that starts at the fourth or
+the fifth clk_core rising edge after R, depending on how the request
+synchronizer resolves; this is the access's execution cycle. With the core out
+of reset, ``reg_ack`` rises at the fourth or fifth clk_reg edge after R, or the
+sixth for a ``RECORD_CTRL`` access, so a host that answers each change at the
+next edge completes an access in seven to nine clk_reg cycles.
+
+``reg_ack`` and ``reg_rdata`` fall as soon as ``rst_reg_n`` or ``rst_core_n``
+falls, without waiting for a clk_reg edge, and rise only at a clk_reg edge.
+They are low while the register reset lasts. A register reset ends the access
+in flight without an acknowledge, and that access has been executed once or
+not at all. ``reg_req`` must be low while ``rst_reg_n`` is low. After a core reset they stay low until the core is out of reset and its
 reset state has crossed back to clk_reg through a three-stage synchronizer, so
 ``reg_ack`` never rises while the core is in reset. An access whose request is
 seen while the core is in reset is executed once after the core reset ends. An
@@ -87,7 +99,8 @@ Address map
 ``reg_addr[15:12]`` selects the target and ``reg_addr[11:0]`` is the byte offset
 within it. Targets 0 to 7 are the groups, target 8 the top. Reads of an unused
 target or offset return zero and writes to them are ignored; both are
-acknowledged.
+acknowledged. Bits that the tables do not name read zero and ignore writes, and
+a read of ``RECORD_CTRL`` returns zero.
 
 Top registers (target 8)
 
@@ -104,7 +117,8 @@ offset name         type  bits
 ====== ============ ===== =====================================================
 
 ``strobe_misaligned`` is set by a strobe that arrives a number of cycles after
-the previous strobe that is not a multiple of four.
+the previous strobe that is not a multiple of four. The first strobe after a
+core reset never sets it.
 
 ``band_saturated[b]`` (bit 16 + b) is set by a band sum of band b that
 saturates in I or Q (design specification, "Band sums"). Release 1.1 adds these
@@ -143,10 +157,7 @@ Record prefetch against register access to the record memory
 
 Record commit against the epoch switch
   A record is staged only if its slot was complete when the prefetch read its
-  first word, and committing any word of a slot clears that slot's flag. A
-  commit of word 3 in the same cycle as a strobe sets the flag after that
-  strobe's switch has been decided, so the record is used at its own epoch if
-  that is still to come, and dropped otherwise.
+  first word, and committing any word of a slot clears that slot's flag.
 
 Rewriting a staged record
   Once staged, a record is held in the staging registers. Rewriting its slot
@@ -159,13 +170,8 @@ A STATUS access against a new event
   bit as it is. A clearing write executed in the same clk_core cycle as an
   event that sets the bit (a misaligned strobe, or a saturated instant at the
   east pins) leaves the bit set. At the ports this reads as follows for
-  ``band_saturated``. Let R be the clk_reg edge at which the port takes the
-  access, with the core out of reset. That is the first edge that samples
-  ``reg_req`` high, unless the previous access's done level is still on its
-  way back through the clk_reg synchronizer, which happens when a request
-  follows the previous acknowledge at once. The access is executed in the
-  clk_core cycle that starts at the fourth or the fifth clk_core rising edge
-  after R, depending on how the request synchronizer resolves. A read returns
+  ``band_saturated``, with R and the execution cycle of section "Register
+  port protocol". A read returns
   one, and a clearing write clears the bit, for a saturated instant whose
   ``band_valid`` cycle ends at or before the fourth edge. For an instant whose
   ``band_valid`` cycle starts at or after the fifth edge, a read returns the
@@ -175,6 +181,23 @@ A STATUS access against a new event
 GROUP_RUN against a strobe
   The groups and the hub sample the run bits in the same clk_core cycle of each
   strobe, so a write in any cycle applies to every consumer at the same strobe.
+
+Register accesses against events at the pins
+  Counted from an access's execution cycle (section "Register port
+  protocol"), a top register access sees a strobe from the third clk_core
+  cycle after the strobe's cycle at the pins, and a group register access
+  sees it from the second. ``input_error`` is seen from the third cycle after
+  the cycle of the bad sample. A clearing write executed earlier than that
+  leaves ``strobe_misaligned``, ``underflow`` or ``input_error`` set. A
+  ``GROUP_RUN`` write applies at a strobe if it is executed no later than the
+  cycle after the strobe's cycle at the pins; otherwise it applies at the
+  next strobe. A record is used at its strobe if the commit of its word 3 is
+  executed at least six cycles before the strobe's cycle at the pins, and it
+  is dropped otherwise. A commit that was acknowledged before the strobe
+  always meets this. The prefetch that follows a strobe clears the flags of
+  the next epoch's slots one channel after another, all within 40 cycles of
+  the strobe's cycle at the pins. A read of ``COMPLETE_LO`` or
+  ``COMPLETE_HI`` in that time may show any of those flags still set.
 
 A reset during a transfer
   See the design specification's section on resets. Each access is executed

@@ -49,9 +49,12 @@ to 3, of one lane; instant m of every channel is output together.
 
 Each group keeps its own slot counter. The counter is reset to 0 by core reset,
 advances every cycle, and is forced so that the sample that arrives with the
-strobe is slot 0. A sample whose ``lane_valid`` bit is low, or whose tag differs
-from the group's counter, is replaced by zero and sets the sticky bit
-``input_error`` in the group's ``STATUS`` register. The datapath never stalls, so
+strobe is slot 0. After a strobe that comes a number of cycles after the
+previous one that is not a multiple of four, the band outputs are undefined
+until the next core reset. A sample that a running group takes is replaced by
+zero, and sets the sticky bit ``input_error`` in the group's ``STATUS``
+register, when its ``lane_valid`` bit is low or its tag differs from the
+group's counter. The datapath never stalls, so
 its latency is fixed.
 
 Channel sample arithmetic
@@ -67,8 +70,8 @@ component.
 Parameters
 ~~~~~~~~~~
 
-At the switch to a record (k = 0 is the sample that arrives with the record's
-strobe) and at every later sample of the channel until the next switch:
+At the switch to a record (k = 0 is the channel's sample in the instant that
+the strobe starts) and at every later sample of the channel until the next switch:
 
 ============ ================================================== ==============
 parameter    value at sample k                                  format
@@ -201,7 +204,7 @@ all running groups whose channel's band is b over the four slots of an instant::
 
 ``band_sample[36b+35:36b+18]`` is I and ``band_sample[36b+17:36b]`` is Q.
 ``band_valid[b]`` is high for one cycle in four, in the cycle that carries an
-instant, from the first instant after the first strobe that follows core reset.
+instant, from the instant that starts with the first strobe after core reset.
 
 From release 1.1 the hub also flags clipping. ``band_saturated[b]`` is set by an
 instant of band b whose ``acc >>> 2`` lies outside -131,072 to 131,071 in I or
@@ -279,7 +282,8 @@ complete flag. If the tag differs from (E + 1) mod 256 the record is dropped
 (its epoch has passed) and nothing is staged.
 
 At the strobe that starts epoch E + 1, a channel with a staged record switches to
-it at the sample that arrived with the strobe and becomes live. A channel
+it at the channel's sample in the instant that the strobe starts and becomes
+live. A channel
 without one keeps ramping and, if its group runs after the strobe, sets its
 ``underflow`` bit. Its next record is then that of the following epoch, so a
 late record costs exactly one epoch, and a lost or extra strobe is recovered at
@@ -287,7 +291,9 @@ the first strobe whose number matches a staged record. A staged record is used
 up at every strobe, so a stopped group drops the records staged for it.
 
 Strobes may come 64 clk_core cycles apart while the queues hold records: the
-prefetch needs 16 memory cycles for a group. The sustained epoch period is set by
+prefetch needs 16 memory cycles for a group. Closer strobes are counted as
+usual, and a channel whose prefetch has not finished by the next strobe
+underflows at it. The sustained epoch period is set by
 the register port. One record is twelve register writes (low half, high half and
 commit for each of four words), and a four-phase access takes about eight clk_reg
 cycles (three-stage synchronizers each way, twice), so refilling all 32 channels
@@ -348,7 +354,10 @@ A core reset alone stops the band outputs and drops ``reg_ack`` as soon as
 ``rst_core_n`` falls, clears the datapath and records, and leaves the register
 handshake alone. An access that was not yet executed waits until the core is
 out of reset and is then executed once; ``reg_ack`` is low while the core is in
-reset and rises only once the register side has seen the core out of reset. A register reset alone drops ``reg_ack`` in the cycle in which
+reset and rises only once the register side has seen the core out of reset. A
+strobe is counted from the cycle at the pins that starts at the third clk_core
+edge after ``rst_core_n`` rises, in the top and in every group alike. An earlier
+strobe is ignored. A register reset alone drops ``reg_ack`` in the cycle in which
 ``rst_reg_n`` falls, clears the handshake and leaves the core running. No port
 acknowledges a transfer while the logic behind it is in reset.
 
