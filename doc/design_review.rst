@@ -97,12 +97,21 @@ first layout of the derivative's top.
        (fifteen records queued a channel, sixteen strobes 64 cycles apart).
    * - R8
      - With a synchronous assertion, reg_ack can rise one or two cycles after
-       rst_reg_n falls.
+       rst_reg_n falls. The same held for rst_core_n until release 1.6: the
+       core reset reached clk_reg only as the core logic's reset state, on a
+       synchronizer apart from the done level's, so when rst_core_n fell
+       between an access's execution and its acknowledge, reg_ack rose one
+       or two clk_reg edges later, during the reset, and again after it.
      - medium
      - Reset synchronizers assert asynchronously and release synchronously,
-       and reg_ack is gated by the register-domain synchronizer output.
+       and reg_ack is gated by the register-domain synchronizer output. From
+       release 1.6 rst_core_n has a synchronizer on clk_reg too, whose
+       output gates reg_ack as well.
      - Testbench run ``resets`` checks reg_ack and band_valid 1 ps after each
        reset falls; the four-state reset check of the project's own scripts.
+       Testbench run ``reset_ack`` drops a core reset in every clk_core cycle
+       from an access's execution to its acknowledge; sign-off ``faults``
+       (``ack_unmasked_in_core_reset``) in each delivered top.
    * - R9
      - Top pin registers clocked after the partitions' insertion delay (about
        450 ps) need 612 ps against the 587.5 ps left of the 625 ps output budget.

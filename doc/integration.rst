@@ -153,8 +153,7 @@ at the third clock edge after the pin rises (design specification, section
 ============ ============== ========================================== =========================
 pin          minimum length released                                   outputs forced low at once
 ============ ============== ========================================== =========================
-rst_core_n   40 ns          third clk_core edge after the pin rises    band_valid, band_sample,
-                            (clk_reg for the acknowledge's mask)       reg_ack, reg_rdata
+rst_core_n   40 ns          third clk_core edge after the pin rises    band_valid, band_sample
 rst_reg_n    40 ns          third clk_reg edge (clk_core for the core  reg_ack, reg_rdata
                             half of the register handshake)
 ============ ============== ========================================== =========================
@@ -168,16 +167,17 @@ While a reset is asserted, its outputs are held low. The synchronizer's last
 stage gates them directly, so they fall as soon as the pin falls, without a
 clock edge, and they return under the clock once the synchronizer releases.
 The constraints bound these paths from the reset pins to the outputs with a
-maximum delay of 1,875 ps from ``rst_core_n`` to the band outputs and 5,750 ps
-from either reset to ``reg_ack`` and ``reg_rdata``, set 1.25 ns beyond the
-output budgets, and the chip's timing should take them
+maximum delay of 1,875 ps from ``rst_core_n`` and 5,750 ps from ``rst_reg_n``,
+set 1.25 ns beyond the output budgets, and the chip's timing should take them
 as asynchronous arcs rather than clocked paths. The testbench checks that
 ``band_valid`` and ``reg_ack`` are low 1 ps after their reset pin falls. All
 other outputs are launched from their clock at all times.
 
 After a core reset ``band_valid`` is high again from the instant that starts
-with the first strobe after core reset, and ``reg_ack`` stays low until the
-core's reset state has crossed back to clk_reg. The handshake through a reset
+with the first strobe after core reset. ``reg_ack`` and ``reg_rdata`` fall,
+under clk_reg, at the first clk_reg edge after ``rst_core_n`` falls, through
+the core reset's own synchronizer on clk_reg, and stay low until the core's
+reset state has crossed back to clk_reg. The handshake through a reset
 is given in the interface document, section "Register port protocol".
 
 In ``test_mode`` the synchronizers are bypassed, so the reset pins act on the

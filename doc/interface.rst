@@ -80,18 +80,24 @@ of reset, ``reg_ack`` rises at the fourth or fifth clk_reg edge after R, or the
 sixth for a ``RECORD_CTRL`` access, so a host that answers each change at the
 next edge completes an access in seven to nine clk_reg cycles.
 
-``reg_ack`` and ``reg_rdata`` fall as soon as ``rst_reg_n`` or ``rst_core_n``
-falls, without waiting for a clk_reg edge, and rise only at a clk_reg edge.
-They are low while the register reset lasts. A register reset ends the access
-in flight without an acknowledge, and that access has been executed once or
-not at all. ``reg_req`` must be low while ``rst_reg_n`` is low. After a core reset they stay low until the core is out of reset and its
-reset state has crossed back to clk_reg through a three-stage synchronizer, so
-``reg_ack`` never rises while the core is in reset. An access whose request is
-seen while the core is in reset is executed once after the core reset ends. An
-access that was executed before a core reset is not executed again; its
-acknowledge may be seen before the reset or after it ends, and an acknowledge
-that is high when the reset comes is withdrawn with it and given again after
-it if ``reg_req`` is still high.
+``reg_ack`` and ``reg_rdata`` fall as soon as ``rst_reg_n`` falls, without
+waiting for a clk_reg edge, and are low while the register reset lasts. A
+register reset ends the access in flight without an acknowledge, and that
+access has been executed once or not at all. ``reg_req`` must be low while
+``rst_reg_n`` is low.
+
+A core reset masks ``reg_ack`` and ``reg_rdata`` from the first clk_reg edge
+after ``rst_core_n`` falls, through a synchronizer of its own on clk_reg, until
+the core is out of reset and its reset state has crossed back to clk_reg
+through a three-stage synchronizer. So ``reg_ack`` never rises while the core
+is in reset, and through a core reset it changes only at clk_reg edges; a fall
+of ``rst_core_n`` within the synchronizer's resolution time of an edge counts
+at that edge or the next. An access whose request is seen while the core is in
+reset is executed once after the core reset ends. An access that was executed
+before a core reset is not executed again; its acknowledge may be seen before
+the reset or after it ends. An acknowledge that is high when the reset comes
+stays high for at least the clk_reg cycle in which it rose, and is given again
+after the reset if ``reg_req`` is still high.
 
 Address map
 -----------

@@ -331,11 +331,13 @@ clk_core domain resets the core, and its one in the clk_reg domain masks the
 acknowledge; ``rst_reg_n``'s reset the two halves of the register handshake.
 Every synchronizer asserts at once and releases after three clock edges. The
 outputs that a reset gates fall with its pin: ``band_valid`` and
-``band_sample`` with ``rst_core_n``, ``reg_ack`` and ``reg_rdata`` with either
-reset. Logic is reset from a second register after its synchronizer, which
-makes the assertion synchronous too, so no flop captures a half-asserted reset:
-the top's logic and request forwarding stop one cycle after the synchronizer
-asserts, and the groups are reset one cycle after that. In ``test_mode`` the
+``band_sample`` with ``rst_core_n``, ``reg_ack`` and ``reg_rdata`` with
+``rst_reg_n``. A second register after a synchronizer makes the assertion
+synchronous too, so no flop captures a half-asserted reset. Logic is reset from
+such a register: the top's logic and request forwarding stop one cycle after
+the synchronizer asserts, and the groups are reset one cycle after that. The
+core reset's register on clk_reg masks ``reg_ack`` and ``reg_rdata`` from the
+first clk_reg edge after ``rst_core_n`` falls. In ``test_mode`` the
 synchronizers are bypassed and the reset pins act directly.
 
 ============ ============== ===========================================
@@ -350,14 +352,15 @@ rst_reg_n    40 ns          register handshake state in both domains
 register side to see it through a three-stage synchronizer, and a register reset
 long enough to pass the core-side synchronizer and clear the handshake.
 
-A core reset alone stops the band outputs and drops ``reg_ack`` as soon as
-``rst_core_n`` falls, clears the datapath and records, and leaves the register
-handshake alone. An access that was not yet executed waits until the core is
-out of reset and is then executed once; ``reg_ack`` is low while the core is in
-reset and rises only once the register side has seen the core out of reset. A
-strobe is counted from the cycle at the pins that starts at the third clk_core
-edge after ``rst_core_n`` rises, in the top and in every group alike. An earlier
-strobe is ignored. A register reset alone drops ``reg_ack`` in the cycle in which
+A core reset alone stops the band outputs in the cycle in which ``rst_core_n``
+falls (``band_valid`` low), drops ``reg_ack`` at the next clk_reg edge, clears
+the datapath and records, and leaves the register handshake alone. An access
+that was not yet executed waits until the core is out of reset and is then
+executed once; ``reg_ack`` is low while the core is in reset and rises only once
+the register side has seen the core out of reset. A strobe is counted from the
+cycle at the pins that starts at the third clk_core edge after ``rst_core_n``
+rises, in the top and in every group alike. An earlier strobe is ignored. A
+register reset alone drops ``reg_ack`` in the cycle in which
 ``rst_reg_n`` falls, clears the handshake and leaves the core running. No port
 acknowledges a transfer while the logic behind it is in reset.
 
