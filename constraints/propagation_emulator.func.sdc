@@ -66,6 +66,8 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 # The resets are asynchronous to both clocks. A bound of 1.25 ns to the
 # registers keeps their spread small, and hold is left to the synchronizers.
+# From release 1.6 rst_core_n also reaches the clears of a synchronizer on
+# clk_reg, whose registered output masks reg_ack; the bound holds there too.
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_core_n rst_reg_n}] -to [all_registers]
 # Each reset also gates its domain's outputs at once (band_valid and
 # band_sample, reg_ack and reg_rdata): 1.25 ns beyond their output budgets.
