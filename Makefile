@@ -190,3 +190,4 @@ include recovery.mk
 include speed900.mk
 include spare.mk
 include derivative.mk
+include reset_ack.mk

@@ -8,7 +8,7 @@
 DV_NAME := $(TOP_LEVEL)_16
 DV_DIR := $(BUILD)/$(DV_NAME)
 DV_SOURCE := $(DV_DIR)/source
-DV_PATCHES := derivative_16/rtl.patch derivative_16/bench.patch
+DV_PATCHES := derivative_16/rtl.patch derivative_16/bench.patch reset_ack/register_port.patch reset_ack/bench_16.patch
 DV_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DV_NAME).json"))["files"]))')
 
 .PHONY: dv-source
@@ -25,6 +25,24 @@ $(DV_SOURCE)/applied: $(DV_SOURCE)/inputs.sha
 $(sort $(filter $(DV_SOURCE)/%,$(DV_FILES))): $(DV_SOURCE)/applied ;
 
 dv-source: $(DV_SOURCE)/applied
+
+# Release 1.5's sources and floorplan, whose pins the later revisions keep:
+# the same copy without release 1.6's patches, synthesized and floorplanned
+# as in release 1.5
+DV15_DIR := $(DV_DIR)/release_15
+DV15_SOURCE := $(DV15_DIR)/source
+DV15_PATCHES := derivative_16/rtl.patch derivative_16/bench.patch
+DV15_FILES := $(patsubst $(DV_SOURCE)/%,$(DV15_SOURCE)/%,$(DV_FILES))
+
+$(DV15_SOURCE)/inputs.sha: $(ECO_SOURCE)/applied $(DV15_PATCHES) $(ECO_PATCH) $(ECO_ORIGINALS)
+$(DV15_SOURCE)/applied: $(DV15_SOURCE)/inputs.sha
+	rm -rf $(DV15_SOURCE)/rtl $(DV15_SOURCE)/model $(DV15_SOURCE)/tb $(DV15_SOURCE)/tests
+	mkdir -p $(DV15_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(DV15_SOURCE)/
+	for patch in $(DV15_PATCHES); do patch -s -p1 -d $(DV15_SOURCE) < $$patch || exit 1; done
+	@touch $@
+
+$(sort $(filter $(DV15_SOURCE)/%,$(DV15_FILES))): $(DV15_SOURCE)/applied ;
 
 # Top layout
 # The derivative's own floorplan, pins, placement, tree and hold scripts, with
@@ -64,6 +82,17 @@ $(DV_SYNTH_DIR)/synth.v: export HARDENED_VIEWS := $(LP_VIEWS_DIR)
 
 dv-synth: $(DV_SYNTH_DIR)/synth.v
 
+$(DV15_DIR)/synth/inputs.sha: $(DV15_SOURCE)/applied $(DV15_FILES) $(DV_CONSTRAINTS) tools/synth.tcl designs/$(DV_NAME).json \
+	$(LP_VIEWS_DIR)/$(GROUP)_slow.lib
+$(DV15_DIR)/synth/synth.v: $(DV15_DIR)/synth/inputs.sha
+	$(synthesize)
+$(DV15_DIR)/synth/synth.v: TOP := $(TOP_LEVEL)
+$(DV15_DIR)/synth/synth.v: OUT_DIR := $(DV15_DIR)/synth
+$(DV15_DIR)/synth/synth.v: SDC := $(DV_SDC)
+$(DV15_DIR)/synth/synth.v: SOURCES := $(DV15_FILES)
+$(DV15_DIR)/synth/synth.v: export HARDENED := $(GROUP)
+$(DV15_DIR)/synth/synth.v: export HARDENED_VIEWS := $(LP_VIEWS_DIR)
+
 $(DV_DIR)/%.odb: TOP := $(TOP_LEVEL)
 $(DV_DIR)/%.odb: SDC := $(DV_SDC)
 $(DV_DIR)/%.odb: NETLIST := $(DV_SYNTH_DIR)/synth.v
@@ -81,6 +110,28 @@ $(DV_FLOORPLAN_DIR)/1_floorplan.odb: $(DV_FLOORPLAN_DIR)/1_floorplan.sha
 	@cat $(DV_REPORTS)/floorplan.rpt
 $(DV_FLOORPLAN_DIR)/1_floorplan.odb: SCRIPT := $(DV_FLOW)/floorplan.tcl
 $(DV_FLOORPLAN_DIR)/1_floorplan.def: $(DV_FLOORPLAN_DIR)/1_floorplan.odb ;
+
+# From release 1.6 the floorplan keeps release 1.5's pins.
+$(DV_FLOORPLAN_DIR)/1_floorplan.sha: $(DV15_DIR)/floorplan/1_floorplan.def $(SG_TOP_FLOW)/pins.tcl
+$(DV_FLOORPLAN_DIR)/1_floorplan.odb: export RELEASE_DEF := $(DV15_DIR)/floorplan/1_floorplan.def
+
+$(DV15_DIR)/%.odb: TOP := $(TOP_LEVEL)
+$(DV15_DIR)/%.odb: SDC := $(DV_SDC)
+$(DV15_DIR)/%.odb: NETLIST := $(DV15_DIR)/synth/synth.v
+$(DV15_DIR)/%.odb: REPORTS := $(DV15_DIR)/reports
+$(DV15_DIR)/%.odb: STAGE_OUT = $(basename $@)
+$(DV15_DIR)/%.odb: export PARTITION_LEF := $(LP_VIEWS_DIR)/$(GROUP).lef
+$(DV15_DIR)/%.odb: export PARTITION_LIB := $(LP_VIEWS_DIR)/$(GROUP)_slow.lib
+$(DV15_DIR)/%.odb: export PARTITION_VIEWS := $(LP_VIEWS_DIR)
+$(DV15_DIR)/%.odb: export LAYOUT_HOOKS := $(LAYOUT_HOOKS)
+
+$(DV15_DIR)/floorplan/1_floorplan.sha: $(DV15_DIR)/synth/synth.v $(LP_VIEWS_DIR)/$(GROUP).lef $(DV_TIMING) \
+	$(DV_FLOW)/floorplan.tcl $(DV_FLOW)/pins.tcl $(addprefix $(TOP_FLOW)/,scan_swap.tcl pdn.tcl bumps.tcl)
+$(DV15_DIR)/floorplan/1_floorplan.odb: $(DV15_DIR)/floorplan/1_floorplan.sha
+	$(layout_stage)
+$(DV15_DIR)/floorplan/1_floorplan.odb: SCRIPT := $(DV_FLOW)/floorplan.tcl
+$(DV15_DIR)/floorplan/1_floorplan.odb: export RELEASE_DEF :=
+$(DV15_DIR)/floorplan/1_floorplan.def: $(DV15_DIR)/floorplan/1_floorplan.odb ;
 
 dv-floorplan: $(DV_FLOORPLAN_DIR)/1_floorplan.odb
 
@@ -238,7 +289,7 @@ picture-16: $(DV_FINAL_DIR)/final.odb
 # it, and the derivative's top
 .PHONY: handoff-16
 handoff-16:
-	$(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory HANDOFF_RELEASE=1.5 HANDOFF_PARTITION=$(LP_NAME) \
+	$(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory HANDOFF_RELEASE=1.6 HANDOFF_PARTITION=$(LP_NAME) \
 		HANDOFF_TOP=$(DV_NAME) HANDOFF_DIR=$(BUILD)/handoff_16 HANDOFF_SDC_DIR=$(DV_SDC_DIR) HANDOFF_PARTITION_SDC_DIR=constraints \
 		HANDOFF_OWN_CHECKS=own-checks-16 HANDOFF_CHECKS_DIR=$(BUILD)/checks/derivative_16 HANDOFF_PARTITION_PREFIX=check-lp- \
 		HANDOFF_TOP_PREFIX=check-dv- HANDOFF_PARTITIONS=4 HANDOFF_TOP_STAGE_INPUTS=$(DV_ROUTE_DIR)/7_hold.odb \

@@ -10,9 +10,9 @@ HANDOFF_LEVELS := $(GROUP) $(TOP_LEVEL)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# The shipping design is release 1.2: the recovered partition in all eight
-# slots of the release 1.1 top, whose layout is unchanged.
-HANDOFF_RELEASE := 1.2
+# The shipping design is release 1.6: the release 1.2 partition in all eight
+# slots of the 32-channel top as laid out again in release 1.6.
+HANDOFF_RELEASE := 1.6
 HANDOFF_SDC_DIR := constraints
 # The sixteen-channel derivative takes the partition's constraints from a
 # folder other than the top's.
@@ -75,10 +75,10 @@ HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_NETLISTS) $(HANDOFF_LEF
 .PHONY: handoff handoff-views handoff-check handoff-readback handoff-compare test-handoff
 
 # The final stages and the GDS merges must have finished, the top's final
-# stage must hold HANDOFF_TOP_STAGE_INPUTS in its stamp (release 1.2: its
-# copies are the release 1.1 files; 900 MHz grade: its hold ECO's database),
-# and the databases must not change while the views are written.
-HANDOFF_TOP_STAGE_INPUTS = $(foreach suffix,.odb .def .v .spef,$(call final_of,$(TOP_LEVEL))$(suffix))
+# stage must hold HANDOFF_TOP_STAGE_INPUTS in its stamp (the 32-channel top:
+# its routed ECO's database; the 900 MHz grade and the derivative: their hold
+# ECO's), and the databases must not change while the views are written.
+HANDOFF_TOP_STAGE_INPUTS ?= $(call level_dir,$(TOP_LEVEL))/route/6_eco.odb
 handoff:
 	@mkdir -p $(HANDOFF_LOGS)
 	@for final in $(foreach level,$(HANDOFF_LEVELS),$(dir $(call final_of,$(level)))); do \

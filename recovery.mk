@@ -123,6 +123,8 @@ $(LP_FINAL_DIR)/final.gds: $(LP_FINAL_DIR)/gds.sha
 		-r $(GROUP_FLOW)/stream.py > $(LP_FINAL_DIR)/gds.log 2>&1 || { tail -20 $(LP_FINAL_DIR)/gds.log; exit 1; }
 	@tail -1 $(LP_FINAL_DIR)/gds.log
 
+$(LP_FINAL_DIR)/final.def $(LP_FINAL_DIR)/final.v $(LP_FINAL_DIR)/final.spef: $(LP_FINAL_DIR)/final.odb ;
+
 lp-final: $(LP_FINAL_DIR)/final.gds
 
 # Abstract and timing views, one session for each view
@@ -190,9 +192,8 @@ $(LP_EQ_DIR)/placed.pass: IGNORED := TAPCELL_ASAP7_75t_L
 
 lp-equivalence: $(LP_EQ_DIR)/synth.pass $(LP_EQ_DIR)/placed.pass
 
-# Release 1.2 top: the release 1.1 top's layout with the recovered partition
-# in all eight slots. Its final database, DEF, netlist and parasitics are
-# copies of the release 1.1 top's; only the GDS merge is new.
+# The 32-channel top with the recovered partition in all eight slots. From
+# release 1.6 it has a layout of its own, in reset_ack.mk.
 LP_TOP_NAME := $(TOP_LEVEL)_lp1
 LP_TOP_DIR := $(BUILD)/$(LP_TOP_NAME)
 LP_TOP_FINAL_DIR := $(LP_TOP_DIR)/final
@@ -201,21 +202,7 @@ LP_PARTITION_LEF := $(LP_VIEWS_DIR)/$(GROUP).lef
 LP_PARTITION_GDS := $(LP_FINAL_DIR)/final.gds
 LP_TOP_COPIES := $(addprefix $(LP_TOP_FINAL_DIR)/final,.odb .def .v .spef)
 
-.PHONY: lp-top release12-config check-release12-config
-
-$(LP_TOP_FINAL_DIR)/final.sha: $(addprefix $(ECO_FINAL_DIR)/final,.odb .def .v .spef)
-$(LP_TOP_FINAL_DIR)/final.odb: $(LP_TOP_FINAL_DIR)/final.sha
-	for suffix in odb def v spef; do cp $(ECO_FINAL_DIR)/final.$$suffix $(LP_TOP_FINAL_DIR)/final.$$suffix; done
-$(filter-out %.odb,$(LP_TOP_COPIES)): $(LP_TOP_FINAL_DIR)/final.odb ;
-
-$(LP_TOP_FINAL_DIR)/gds.sha: $(LP_TOP_FINAL_DIR)/final.odb $(TOP_FLOW)/stream.py $(LP_PARTITION_LEF) $(LP_PARTITION_GDS)
-$(LP_TOP_FINAL_DIR)/final.gds: $(LP_TOP_FINAL_DIR)/gds.sha
-	$(KLAYOUT) -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(LP_TOP_FINAL_DIR)/final.def -rd partition_lef=$(LP_PARTITION_LEF) \
-		-rd partition_gds=$(LP_PARTITION_GDS) -rd out=$@ -r $(TOP_FLOW)/stream.py > $(LP_TOP_FINAL_DIR)/gds.log 2>&1 \
-		|| { tail -20 $(LP_TOP_FINAL_DIR)/gds.log; exit 1; }
-	@tail -1 $(LP_TOP_FINAL_DIR)/gds.log
-
-lp-top: $(LP_TOP_FINAL_DIR)/final.gds
+.PHONY: release12-config check-release12-config
 
 # The top's configuration takes the partition's power from the partition's
 # sign-off report. release12-config writes the committed file again after a
@@ -238,7 +225,7 @@ LP_OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split check-l
 	check-lp-clock-layers check-lp-clock-slew check-lp-top-floorplan check-lp-top-clock-layers check-lp-top-clock-slew \
 	compare-wrappers prove-wrappers test-compare-views
 LP_CHECK_VARIABLES := GROUP_FINAL=$(LP_FINAL_DIR)/final TOP_FINAL=$(LP_TOP_FINAL_DIR)/final TOP_SHIP=$(LP_TOP_NAME) \
-	GROUP_SIGNOFF=$(LP_NAME) CHECKS_DIR=$(BUILD)/checks/lp1
+	GROUP_SIGNOFF=$(LP_NAME) CHECKS_DIR=$(BUILD)/checks/lp1 XCHECK_SOURCE=$(LP_TOP_DIR)/source
 LP_EXISTING := $(LP_PLACE_DIR)/5_detail.odb $(LP_FINAL_DIR)/final.odb $(LP_TOP_COPIES) $(GROUP_VIEW_FILES) $(LP_VIEW_FILES)
 
 .PHONY: own-checks-lp1 compare-wrappers prove-wrappers compare-views test-compare-views check-lp-floorplan check-lp-clock-layers check-lp-clock-slew \
@@ -254,7 +241,7 @@ own-checks-lp1:
 	echo "own checks of release 1.2 failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
-reset-xcheck: $(LP_SOURCE)/applied
+reset-xcheck: $(LP_SOURCE)/applied $(LP_TOP_DIR)/source/applied
 
 # The memory wrappers of releases 1.0 and 1.2 in lockstep on random inputs
 compare-wrappers: $(LP_SOURCE)/applied

@@ -7,10 +7,11 @@ TIMER ?= $(PIN) sta -no_init -exit -threads $(THREADS)
 CELL_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,--liberty '$(LIB_DIR)/asap7sc7p5t_$(group)_*VT_TT_nldm_*.lib*')
 MACRO_MODELS := $(foreach macro,fakeram_256x64 fakeregfile_128x64,--model sim/$(macro).sv)
 
-# The shipping top is release 1.1, the ECO on the routed release 1.0 top.
+# By default the checks take release 1.0 of both levels; each later release
+# names its own levels.
 GROUP_FINAL := $(GROUP_DIR)/final/final
-TOP_FINAL := $(BUILD)/$(TOP_LEVEL)_eco1/final/final
-TOP_SHIP := $(TOP_LEVEL)_eco1
+TOP_FINAL := $(TOP_FINAL_DIR)/final
+TOP_SHIP := $(TOP_LEVEL)
 
 # The top's stage for the checks: final once it is routed, or place, the
 # placed top with wires estimated from the placement
@@ -26,14 +27,13 @@ TOP_CHECK_TREE := none
 endif
 
 OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split \
-	check-floorplan check-eco-floorplan check-clock-layers check-clock-slew \
-	check-eco-clock-layers check-eco-clock-slew
+	check-floorplan check-top-floorplan check-clock-layers check-clock-slew \
+	check-top-clock-layers check-top-clock-slew
 OWN_TESTS := scan_shift spare_field reset_xcheck flat_timing slvt_share ir_split hold_scripts integration_tables power_breakdown compare_wrappers prove_wrappers prove_bus_protocol \
 	handoff_compare handoff_readback netlist_diff
 
 # The own checks take the databases as they are: none is rebuilt for them.
-EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb \
-	$(TOP_FINAL).odb
+EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb
 
 .PHONY: signoff own-checks ir-split-all test-own-checks $(filter-out check-%,$(OWN_CHECKS))
 .NOTPARALLEL: signoff own-checks ir-split-all
@@ -43,22 +43,22 @@ EXISTING := $(PLACE_DIR)/5_detail.odb $(TOP_PLACE_DIR)/3_detail.odb $(FINAL_DIR)
 # the sources are made as a side effect of the first stage that needs them,
 # and parallel stages met their files before they stood. Then three lanes
 # run side by side. The first signs off release 1.0 of both levels, the
-# release 1.1 ECO of the top, and the release 1.2 partition and the top with
-# it, and the sixteen-channel derivative; the second both levels of the
-# 900 MHz grade, its spare base at both levels and the metal change of the
-# spare top; the third runs every
+# release 1.2 partition and the 32-channel top with it, and the
+# sixteen-channel derivative; the second both levels of the 900 MHz grade,
+# its spare base at both levels and the grade's delivered top; the third
+# runs every
 # release's own scripts, one at a time, since they share the stamps of the
 # sources, on the layouts as built. The later tops' configurations take the
 # partition's power from the partition's run, so each committed file is
 # compared with what that run gives before its top is signed off. The drop
-# split and the ECO paths read sign-off's reports, so they run once both
-# sign-off lanes have ended. Two sign-off runs at a time on SIGNOFF_JOBS
+# split reads sign-off's reports, so it runs once both sign-off lanes have
+# ended. Two sign-off runs at a time on SIGNOFF_JOBS
 # cores each: two top runs together took 24 GB. SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 LAYOUT_JOBS ?= 1
-SIGNOFF_LAYOUTS := synth-group place-group final-group views-group synth-top place-top final-top eco-final lp-final \
+SIGNOFF_LAYOUTS := synth-group place-group final-group views-group synth-top place-top final-top lp-final \
 	lp-views lp-top sg-final sg-views sg-top-final sg-equivalence sp-final sp-views sp-top-final sp-eco-final dv-final
 SIGNOFF_OWN_SCRIPTS := own-checks own-checks-lp1 own-checks-900 own-checks-spare own-checks-metal-eco test-spare-field \
 	own-checks-16
@@ -77,7 +77,6 @@ signoff:
 		failed=0; \
 		run $(GROUP) || failed=1; \
 		run $(TOP_LEVEL) || failed=1; \
-		run $(TOP_SHIP) || failed=1; \
 		run $(LP_NAME) || failed=1; \
 		check check-release12-config || failed=1; \
 		run $(LP_TOP_NAME) || failed=1; \
@@ -115,7 +114,6 @@ signoff:
 	wait $$second || status=1; \
 	wait $$third || status=1; \
 	cat $(BUILD)/signoff_releases.log $(BUILD)/signoff_grade.log $(BUILD)/signoff_own_scripts.log; \
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(addprefix -o ,$(EXISTING)) eco-paths || status=1; \
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory ir-split-all || status=1; \
 	echo "make signoff: status $$status after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
@@ -150,7 +148,7 @@ scan-shift:
 		$(CELL_LIBERTY) $(MACRO_MODELS) --work $(CHECKS_DIR)/scan_shift/$(TOP_LEVEL) | tee $(CHECKS_DIR)/scan_shift/$(TOP_LEVEL).log
 
 # Four-state reset of the top-level RTL
-XCHECK_SOURCE ?= $(ECO_SOURCE)
+XCHECK_SOURCE ?= .
 
 reset-xcheck:
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck

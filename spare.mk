@@ -215,20 +215,22 @@ check-spare-configs: $(BUILD)/signoff/$(SP_GROUP_NAME)/report.json scripts/spare
 	diff signoff/$(SP_TOP_NAME).toml $(SP_DIR)/$(SP_TOP_NAME).toml
 	diff signoff/$(SP_ECO_NAME).toml $(SP_DIR)/$(SP_ECO_NAME).toml
 
-# Metal change
-# Sources: the grade's with the ID patch. The netlist that equiv compares
-# the change with is their synthesis against the spare partition's views.
+# The grade's delivered top
+# Sources: the grade's with the ID patch of the release 1.4 metal change and
+# release 1.6's mend of the register port with its bench's test, synthesized
+# against the spare partition's views.
 SP_ECO_SOURCE := $(BUILD)/metal_eco/source
 SP_ECO_PATCH := metal_eco/id_three.patch
+SP_ECO_PATCHES := $(SP_ECO_PATCH) reset_ack/register_port.patch reset_ack/bench_900.patch
 SP_ECO_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(SP_ECO_NAME).json"))["files"]))')
 SP_ECO_COPIED := $(SG_TOP_FILES) $(SG_SOURCE)/model/propagation_model.sv $(SG_SOURCE)/tb/propagation_emulator_tb.sv \
 	$(SG_SOURCE)/tb/reset_sweep_tb.sv
 
-$(SP_ECO_SOURCE)/inputs.sha: $(SP_ECO_PATCH) $(SP_ECO_COPIED)
+$(SP_ECO_SOURCE)/inputs.sha: $(SP_ECO_PATCHES) $(SP_ECO_COPIED)
 $(SP_ECO_SOURCE)/applied: $(SP_ECO_SOURCE)/inputs.sha
 	rm -rf $(SP_ECO_SOURCE)/rtl $(SP_ECO_SOURCE)/model $(SP_ECO_SOURCE)/tb $(SP_ECO_SOURCE)/tests
 	cp -r $(SG_SOURCE)/rtl $(SG_SOURCE)/model $(SG_SOURCE)/tb $(SG_SOURCE)/tests $(SP_ECO_SOURCE)/
-	patch -s -p1 -d $(SP_ECO_SOURCE) < $(SP_ECO_PATCH)
+	for patch in $(SP_ECO_PATCHES); do patch -s -p1 -d $(SP_ECO_SOURCE) < $$patch || exit 1; done
 	@touch $@
 
 $(sort $(filter $(SP_ECO_SOURCE)/%,$(SP_ECO_FILES))): $(SP_ECO_SOURCE)/applied ;
@@ -238,10 +240,8 @@ sp-eco-source: $(SP_ECO_SOURCE)/applied
 
 SP_ECO_DIR := $(BUILD)/$(SP_ECO_NAME)
 SP_ECO_SYNTH_DIR := $(SP_ECO_DIR)/synth
-SP_ECO_STAGES := $(SP_ECO_DIR)/change
 SP_ECO_FINAL_DIR := $(SP_ECO_DIR)/final
 SP_ECO_REPORTS := $(SP_ECO_DIR)/reports
-SP_ECO_FLOW := flow/$(SP_ECO_NAME)
 
 $(SP_ECO_SYNTH_DIR)/inputs.sha: $(SP_ECO_SOURCE)/applied $(SP_ECO_FILES) $(SG_CONSTRAINTS) tools/synth.tcl designs/$(SP_ECO_NAME).json \
 	$(SP_VIEWS_DIR)/$(GROUP)_slow.lib
@@ -256,71 +256,7 @@ $(SP_ECO_SYNTH_DIR)/synth.v: export HARDENED_VIEWS := $(SP_VIEWS_DIR)
 
 sp-eco-synth: $(SP_ECO_SYNTH_DIR)/synth.v
 
-# Layout stages on the spare top's final database: the new connections,
-# the changed nets routed alone on M2 to M4 in a scratch session, their
-# wiring spliced into the change's DEF, and the final database, parasitics
-# and reports from that DEF
-$(SP_ECO_STAGES)/%: TOP := $(TOP_LEVEL)
-$(SP_ECO_STAGES)/%: SDC := $(SG_TOP_SDC)
-$(SP_ECO_STAGES)/%: NETLIST := $(SP_TOP_SYNTH_DIR)/synth.v
-$(SP_ECO_STAGES)/%: REPORTS := $(SP_ECO_REPORTS)
-$(SP_ECO_STAGES)/%: export PARTITION_LEF := $(SP_VIEWS_DIR)/$(GROUP).lef
-
-$(SP_ECO_STAGES)/1_change.sha: $(SP_TOP_FINAL_DIR)/final.odb $(SP_ECO_FLOW)/change.tcl
-$(SP_ECO_STAGES)/1_change.odb: $(SP_ECO_STAGES)/1_change.sha
-	$(layout_stage)
-	@grep "^metal_change:" $(STAGE_OUT).log
-$(SP_ECO_STAGES)/1_change.odb: SCRIPT := $(SP_ECO_FLOW)/change.tcl
-$(SP_ECO_STAGES)/1_change.odb: STAGE_IN := $(SP_TOP_FINAL_DIR)/final
-$(SP_ECO_STAGES)/1_change.odb: STAGE_OUT = $(basename $@)
-$(SP_ECO_STAGES)/1_change.def $(SP_ECO_STAGES)/1_change.nets: $(SP_ECO_STAGES)/1_change.odb ;
-
-$(SP_ECO_STAGES)/2_route.sha: $(SP_ECO_STAGES)/1_change.def $(SP_ECO_STAGES)/1_change.nets $(SP_ECO_FLOW)/route.tcl \
-	$(SP_VIEWS_DIR)/$(GROUP).lef
-$(SP_ECO_STAGES)/2_route.def: $(SP_ECO_STAGES)/2_route.sha
-	@mkdir -p $(SP_ECO_REPORTS)
-	$(layout_stage)
-	@grep "^metal_route:" $(STAGE_OUT).log
-$(SP_ECO_STAGES)/2_route.def: SCRIPT := $(SP_ECO_FLOW)/route.tcl
-$(SP_ECO_STAGES)/2_route.def: STAGE_IN := $(SP_ECO_STAGES)/1_change
-$(SP_ECO_STAGES)/2_route.def: STAGE_OUT = $(basename $@)
-
-$(SP_ECO_STAGES)/3_spliced.sha: $(SP_ECO_STAGES)/1_change.def $(SP_ECO_STAGES)/2_route.def $(SP_ECO_FLOW)/splice.py
-$(SP_ECO_STAGES)/3_spliced.def: $(SP_ECO_STAGES)/3_spliced.sha
-	python3 $(SP_ECO_FLOW)/splice.py --change $(SP_ECO_STAGES)/1_change.def --routed $(SP_ECO_STAGES)/2_route.def \
-		--nets $(SP_ECO_STAGES)/1_change.nets --out $@
-
-$(SP_ECO_STAGES)/3_spliced.odb: $(SP_ECO_STAGES)/3_spliced.def $(SP_ECO_FLOW)/load.tcl
-	$(layout_stage)
-$(SP_ECO_STAGES)/3_spliced.odb: SCRIPT := $(SP_ECO_FLOW)/load.tcl
-$(SP_ECO_STAGES)/3_spliced.odb: STAGE_IN := $(SP_ECO_STAGES)/3_spliced
-$(SP_ECO_STAGES)/3_spliced.odb: STAGE_OUT = $(basename $@)
-
-$(SP_ECO_FINAL_DIR)/final.sha: $(SP_ECO_STAGES)/3_spliced.odb $(TOP_FLOW)/final.tcl $(SP_TOP_BACKEND)
-$(SP_ECO_FINAL_DIR)/final.odb: $(SP_ECO_FINAL_DIR)/final.sha
-	$(layout_stage)
-	@cat $(SP_ECO_REPORTS)/final_summary.rpt
-$(SP_ECO_FINAL_DIR)/final.odb: TOP := $(TOP_LEVEL)
-$(SP_ECO_FINAL_DIR)/final.odb: SDC := $(SG_TOP_SDC)
-$(SP_ECO_FINAL_DIR)/final.odb: NETLIST := $(SP_TOP_SYNTH_DIR)/synth.v
-$(SP_ECO_FINAL_DIR)/final.odb: REPORTS := $(SP_ECO_REPORTS)
-$(SP_ECO_FINAL_DIR)/final.odb: SCRIPT := $(TOP_FLOW)/final.tcl
-$(SP_ECO_FINAL_DIR)/final.odb: STAGE_IN := $(SP_ECO_STAGES)/3_spliced
-$(SP_ECO_FINAL_DIR)/final.odb: STAGE_OUT = $(basename $@)
-$(SP_ECO_FINAL_DIR)/final.odb: export PARTITION_LEF := $(SP_VIEWS_DIR)/$(GROUP).lef
-$(SP_ECO_FINAL_DIR)/final.odb: export PARTITION_LIB := $(SP_VIEWS_DIR)/$(GROUP)_slow.lib
-$(SP_ECO_FINAL_DIR)/final.odb: export PARTITION_VIEWS := $(SP_VIEWS_DIR)
-$(SP_ECO_FINAL_DIR)/final.odb: export LAYOUT_HOOKS := $(LAYOUT_HOOKS)
-$(SP_ECO_FINAL_DIR)/final.def $(SP_ECO_FINAL_DIR)/final.v $(SP_ECO_FINAL_DIR)/final.spef: $(SP_ECO_FINAL_DIR)/final.odb ;
-
-$(SP_ECO_FINAL_DIR)/gds.sha: $(SP_ECO_FINAL_DIR)/final.odb $(TOP_FLOW)/stream.py $(SP_VIEWS_DIR)/$(GROUP).lef $(SP_FINAL_DIR)/final.gds
-$(SP_ECO_FINAL_DIR)/final.gds: $(SP_ECO_FINAL_DIR)/gds.sha
-	$(KLAYOUT) -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(SP_ECO_FINAL_DIR)/final.def -rd partition_lef=$(SP_VIEWS_DIR)/$(GROUP).lef \
-		-rd partition_gds=$(SP_FINAL_DIR)/final.gds -rd out=$@ -r $(TOP_FLOW)/stream.py > $(SP_ECO_FINAL_DIR)/gds.log 2>&1 \
-		|| { tail -20 $(SP_ECO_FINAL_DIR)/gds.log; exit 1; }
-	@tail -1 $(SP_ECO_FINAL_DIR)/gds.log
-
-sp-eco-final: $(SP_ECO_FINAL_DIR)/final.gds $(SP_ECO_SYNTH_DIR)/synth.v
+# Its layout is release 1.6's, in reset_ack.mk.
 
 # Own checks of the spare base and of the metal change
 # The checks that take the levels by variable run again with each
@@ -330,18 +266,18 @@ SP_TOP_LEFS := $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt
 	--lef $(SP_VIEWS_DIR)/$(GROUP).lef
 SP_OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split check-sp-floorplan check-sp-clock-layers \
 	check-sp-clock-slew check-sp-top-floorplan check-sp-top-clock-layers check-sp-top-clock-slew spare-field
-SP_ECO_OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split check-sp-eco-clock-layers \
+SP_ECO_OWN_CHECKS := scan-shift reset-xcheck flat-timing slvt-share ir-split check-sp-eco-floorplan check-sp-eco-clock-layers \
 	check-sp-eco-clock-slew spare-field-eco
 SP_CHECK_VARIABLES := GROUP_FINAL=$(SP_FINAL_DIR)/final TOP_FINAL=$(SP_TOP_FINAL_DIR)/final TOP_SHIP=$(SP_TOP_NAME) \
 	GROUP_SIGNOFF=$(SP_GROUP_NAME) CHECKS_DIR=$(BUILD)/checks/spare SDC_DIR=$(SG_SDC_DIR) XCHECK_SOURCE=$(SG_SOURCE)
 SP_ECO_CHECK_VARIABLES := GROUP_FINAL=$(SP_FINAL_DIR)/final TOP_FINAL=$(SP_ECO_FINAL_DIR)/final TOP_SHIP=$(SP_ECO_NAME) \
 	GROUP_SIGNOFF=$(SP_GROUP_NAME) CHECKS_DIR=$(BUILD)/checks/metal_eco SDC_DIR=$(SG_SDC_DIR) XCHECK_SOURCE=$(SP_ECO_SOURCE)
 SP_EXISTING := $(SP_PLACE_DIR)/5_detail.odb $(SP_FINAL_DIR)/final.odb $(SP_TOP_DIR)/place/3_detail.odb \
-	$(SP_TOP_FINAL_DIR)/final.odb $(SP_VIEW_FILES) $(SP_ECO_FINAL_DIR)/final.odb
+	$(SP_TOP_FINAL_DIR)/final.odb $(SP_VIEW_FILES) $(SP_ECO_DIR)/place/3_detail.odb $(SP_ECO_FINAL_DIR)/final.odb
 
 .PHONY: own-checks-spare own-checks-metal-eco spare-field spare-field-eco test-spare-field check-sp-floorplan \
 	check-sp-clock-layers check-sp-clock-slew check-sp-top-floorplan check-sp-top-clock-layers check-sp-top-clock-slew \
-	check-sp-eco-clock-layers check-sp-eco-clock-slew
+	check-sp-eco-floorplan check-sp-eco-clock-layers check-sp-eco-clock-slew
 
 own-checks-spare:
 	@failed=""; \
@@ -387,6 +323,11 @@ check-sp-top-floorplan: PLACED := $(SP_TOP_DIR)/place/3_detail.odb
 check-sp-top-floorplan: $(SP_TOP_DIR)/place/3_detail.odb
 	$(layout_check)
 
+check-sp-eco-floorplan: SCRIPT := scripts/check_top_floorplan.tcl
+check-sp-eco-floorplan: PLACED := $(SP_ECO_DIR)/place/3_detail.odb
+check-sp-eco-floorplan: $(SP_ECO_DIR)/place/3_detail.odb
+	$(layout_check)
+
 # Trunk layers and clock transition of a routed level
 # $(1): target, $(2): final database without suffix, $(3): reports, $(4): partition views or empty
 define sp_clock_checks
@@ -408,10 +349,9 @@ $(eval $(call sp_clock_checks,check-sp,$(SP_FINAL_DIR)/final,$(SP_REPORTS),))
 $(eval $(call sp_clock_checks,check-sp-top,$(SP_TOP_FINAL_DIR)/final,$(SP_TOP_REPORTS),$(SP_VIEWS_DIR)))
 $(eval $(call sp_clock_checks,check-sp-eco,$(SP_ECO_FINAL_DIR)/final,$(SP_ECO_REPORTS),$(SP_VIEWS_DIR)))
 
-# Pictures: the spare partition and the spare top with their modules, and
-# the register port's corner of the changed top with the change's nets
+# Pictures: the spare partition and the spare top with their modules
 .PHONY: picture-spare
-picture-spare: $(SP_FINAL_DIR)/final.odb $(SP_TOP_FINAL_DIR)/final.odb $(SP_ECO_FINAL_DIR)/final.odb
+picture-spare: $(SP_FINAL_DIR)/final.odb $(SP_TOP_FINAL_DIR)/final.odb
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SP_FINAL_DIR)/final.def RESOLUTION=0.25 AREA="0 0 137.322 69.93" \
 		MACRO_LEFS="$(foreach macro,fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
 		PICTURE=runs/$(SP_GROUP_NAME).png $(PIN) openroad -gui -no_init -exit flow/spare/picture.tcl \
@@ -421,19 +361,14 @@ picture-spare: $(SP_FINAL_DIR)/final.odb $(SP_TOP_FINAL_DIR)/final.odb $(SP_ECO_
 		PARTITION_LEF=$(SP_VIEWS_DIR)/$(GROUP).lef PICTURE=runs/$(SP_TOP_NAME).png $(PIN) openroad -gui -no_init -exit \
 		flow/spare/picture.tcl > $(SP_TOP_REPORTS)/picture.log 2>&1 || { tail -20 $(SP_TOP_REPORTS)/picture.log; exit 1; }
 	@grep "^picture:" $(SP_TOP_REPORTS)/picture.log
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SP_ECO_FINAL_DIR)/final.def RESOLUTION=0.05 \
-		PARTITION_LEF=$(SP_VIEWS_DIR)/$(GROUP).lef NETS=$(SP_ECO_STAGES)/1_change.nets AREA="160 80 200 105" \
-		PICTURE=runs/$(SP_ECO_NAME).png $(PIN) openroad -gui -no_init -exit flow/spare/picture.tcl \
-		> $(SP_ECO_REPORTS)/picture.log 2>&1 || { tail -20 $(SP_ECO_REPORTS)/picture.log; exit 1; }
-	@grep "^picture:" $(SP_ECO_REPORTS)/picture.log
 
-# Hand-off of release 1.4: the spare partition and the changed top
+# Hand-off of the 900 MHz grade: the spare partition and the delivered top
 .PHONY: handoff-spare
 handoff-spare:
-	$(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory HANDOFF_RELEASE=1.4 HANDOFF_PARTITION=$(SP_GROUP_NAME) \
+	$(MAKE) -f $(HANDOFF_MAKEFILE) --no-print-directory HANDOFF_RELEASE=1.6 HANDOFF_PARTITION=$(SP_GROUP_NAME) \
 		HANDOFF_TOP=$(SP_ECO_NAME) HANDOFF_DIR=$(BUILD)/handoff_spare HANDOFF_SDC_DIR=constraints/speed_900 \
 		HANDOFF_OWN_CHECKS=own-checks-metal-eco HANDOFF_CHECKS_DIR=$(BUILD)/checks/metal_eco HANDOFF_PARTITION_PREFIX=check-sp- \
-		HANDOFF_TOP_PREFIX=check-sp-top- HANDOFF_TOP_STAGE_INPUTS=$(SP_ECO_STAGES)/3_spliced.odb handoff handoff-check
+		HANDOFF_TOP_PREFIX=check-sp-eco- HANDOFF_TOP_STAGE_INPUTS=$(SP_ECO_DIR)/route/7_hold.odb handoff handoff-check
 
 # Tables of the spare modules for the integration notes, release 1.4's and
 # the derivative's

@@ -19,9 +19,9 @@
     "build/channel_group_lp1/source/rtl/channel_group.sv",
     "rtl/input_spine.sv",
     "rtl/epoch_timer.sv",
-    "build/propagation_emulator_eco1/source/rtl/register_port.sv",
-    "build/propagation_emulator_eco1/source/rtl/band_combiner.sv",
-    "build/propagation_emulator_eco1/source/rtl/propagation_emulator.sv"
+    "build/propagation_emulator_lp1/source/rtl/register_port.sv",
+    "build/propagation_emulator_lp1/source/rtl/band_combiner.sv",
+    "build/propagation_emulator_lp1/source/rtl/propagation_emulator.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,8 +51,8 @@
   "bench": {
     "top": "propagation_emulator_tb",
     "files": [
-      "build/propagation_emulator_eco1/source/model/propagation_model.sv",
-      "build/propagation_emulator_eco1/source/tb/propagation_emulator_tb.sv"
+      "build/propagation_emulator_lp1/source/model/propagation_model.sv",
+      "build/propagation_emulator_lp1/source/tb/propagation_emulator_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/propagation_emulator_eco1/source/model/propagation_model.sv",
+  "model": "build/propagation_emulator_lp1/source/model/propagation_model.sv",
   "macros": [
     "channel_group",
     "fakeregfile_128x64",

@@ -251,7 +251,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # The grid comes before the pins, which then keep clear of its straps
 source flow/propagation_emulator/pdn.tcl
 source flow/propagation_emulator/bumps.tcl
-source flow/propagation_emulator_16/pins.tcl
+# Pins by edge, or, for a later revision, the release's pins copied from its
+# DEF (RELEASE_DEF), so that the chip's wires end on them unchanged
+if {[info exists ::env(RELEASE_DEF)] && $::env(RELEASE_DEF) ne ""} {
+    source flow/propagation_emulator_900/pins.tcl
+} else {
+    source flow/propagation_emulator_16/pins.tcl
+}
 
 # Outline
 set outline [list \
