@@ -75,10 +75,10 @@ HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_NETLISTS) $(HANDOFF_LEF
 .PHONY: handoff handoff-views handoff-check handoff-readback handoff-compare test-handoff
 
 # The final stages and the GDS merges must have finished, the top's final
-# stage must hold HANDOFF_TOP_STAGE_INPUTS in its stamp (the 32-channel top:
-# its routed ECO's database; the 900 MHz grade and the derivative: their hold
-# ECO's), and the databases must not change while the views are written.
-HANDOFF_TOP_STAGE_INPUTS ?= $(call level_dir,$(TOP_LEVEL))/route/6_eco.odb
+# stage must hold HANDOFF_TOP_STAGE_INPUTS in its stamp (the database of the
+# top's hold ECO), and the databases must not change while the views are
+# written.
+HANDOFF_TOP_STAGE_INPUTS ?= $(call level_dir,$(TOP_LEVEL))/route/7_hold.odb
 handoff:
 	@mkdir -p $(HANDOFF_LOGS)
 	@for final in $(foreach level,$(HANDOFF_LEVELS),$(dir $(call final_of,$(level)))); do \

@@ -115,12 +115,25 @@ $(LP_TOP_ROUTE_DIR)/6_eco.odb: $(LP_TOP_ROUTE_DIR)/6_eco.sha
 $(LP_TOP_ROUTE_DIR)/6_eco.odb: SCRIPT := $(TOP_FLOW)/eco.tcl
 $(LP_TOP_ROUTE_DIR)/6_eco.odb: STAGE_IN := $(LP_TOP_ROUTE_DIR)/5_route
 
-$(LP_TOP_FINAL_DIR)/final.sha: $(LP_TOP_ROUTE_DIR)/6_eco.odb $(TOP_FLOW)/final.tcl $(LP_TOP_BACKEND)
+# Hold repair on the extracted routed top in both modes, with the slew of
+# the repaired nets mended, as in the derivative: the release 1.0 stages
+# repair hold in the functional constraints only, and sign-off of the first
+# layout found scan_en 10.4 ps short of hold at one register port flop's SE
+# pin in shift.
+$(LP_TOP_ROUTE_DIR)/7_hold.sha: $(LP_TOP_ROUTE_DIR)/6_eco.odb $(DV_FLOW)/hold_eco.tcl $(LP_TOP_BACKEND)
+$(LP_TOP_ROUTE_DIR)/7_hold.odb: $(LP_TOP_ROUTE_DIR)/7_hold.sha
+	$(layout_stage)
+	@cat $(LP_REPORTS_TOP)/7_hold.rpt
+$(LP_TOP_ROUTE_DIR)/7_hold.odb: SCRIPT := $(DV_FLOW)/hold_eco.tcl
+$(LP_TOP_ROUTE_DIR)/7_hold.odb: export SHIFT_SDC := constraints/$(TOP_LEVEL).shift.sdc
+$(LP_TOP_ROUTE_DIR)/7_hold.odb: STAGE_IN := $(LP_TOP_ROUTE_DIR)/6_eco
+
+$(LP_TOP_FINAL_DIR)/final.sha: $(LP_TOP_ROUTE_DIR)/7_hold.odb $(TOP_FLOW)/final.tcl $(LP_TOP_BACKEND)
 $(LP_TOP_FINAL_DIR)/final.odb: $(LP_TOP_FINAL_DIR)/final.sha
 	$(layout_stage)
 	@cat $(LP_REPORTS_TOP)/final_summary.rpt $(LP_REPORTS_TOP)/final_clock_tree.rpt
 $(LP_TOP_FINAL_DIR)/final.odb: SCRIPT := $(TOP_FLOW)/final.tcl
-$(LP_TOP_FINAL_DIR)/final.odb: STAGE_IN := $(LP_TOP_ROUTE_DIR)/6_eco
+$(LP_TOP_FINAL_DIR)/final.odb: STAGE_IN := $(LP_TOP_ROUTE_DIR)/7_hold
 $(filter-out %.odb,$(LP_TOP_COPIES)): $(LP_TOP_FINAL_DIR)/final.odb ;
 
 $(LP_TOP_FINAL_DIR)/gds.sha: $(LP_TOP_FINAL_DIR)/final.odb $(TOP_FLOW)/stream.py $(LP_PARTITION_LEF) $(LP_PARTITION_GDS)
