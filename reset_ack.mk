@@ -18,6 +18,7 @@ LP_TOP_SYNTH_DIR := $(LP_TOP_DIR)/synth
 LP_TOP_FLOORPLAN_DIR := $(LP_TOP_DIR)/floorplan
 LP_TOP_PLACE_DIR := $(LP_TOP_DIR)/place
 LP_TOP_ROUTE_DIR := $(LP_TOP_DIR)/route
+LP_TOP_FLOW := flow/$(LP_TOP_NAME)
 LP_TOP_TIMING := $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/timing.tcl $(LP_VIEWS_DIR)/$(GROUP)_slow.lib $(CONSTRAINTS)
 LP_TOP_BACKEND := $(addprefix $(TOP_FLOW)/,corners.tcl clock_arrival.tcl clock_report.tcl) \
 	flow/channel_group/clock_nets.tcl flow/channel_group/stage_report.tcl \
@@ -90,11 +91,13 @@ $(LP_TOP_PLACE_DIR)/3_detail.odb: STAGE_IN := $(LP_TOP_PLACE_DIR)/2_global
 
 lp-top-place: $(LP_TOP_PLACE_DIR)/3_detail.odb
 
-$(LP_TOP_ROUTE_DIR)/4_cts.sha: $(LP_TOP_PLACE_DIR)/3_detail.odb $(TOP_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl $(LP_TOP_BACKEND)
+# The release 1.0 top's tree with the repair of clock nets near the
+# transition limit (flow/propagation_emulator_lp1/cts.tcl)
+$(LP_TOP_ROUTE_DIR)/4_cts.sha: $(LP_TOP_PLACE_DIR)/3_detail.odb $(LP_TOP_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl $(LP_TOP_BACKEND)
 $(LP_TOP_ROUTE_DIR)/4_cts.odb: $(LP_TOP_ROUTE_DIR)/4_cts.sha
 	$(layout_stage)
 	@cat $(LP_REPORTS_TOP)/4_cts_summary.rpt $(LP_REPORTS_TOP)/4_cts_clock_tree.rpt
-$(LP_TOP_ROUTE_DIR)/4_cts.odb: SCRIPT := $(TOP_FLOW)/cts.tcl
+$(LP_TOP_ROUTE_DIR)/4_cts.odb: SCRIPT := $(LP_TOP_FLOW)/cts.tcl
 $(LP_TOP_ROUTE_DIR)/4_cts.odb: STAGE_IN := $(LP_TOP_PLACE_DIR)/3_detail
 
 lp-top-cts: $(LP_TOP_ROUTE_DIR)/4_cts.odb
@@ -151,6 +154,7 @@ lp-top: $(LP_TOP_FINAL_DIR)/final.gds
 # pins from the release 1.3 top, as the spare top's does.
 SP_ECO_PLACE_DIR := $(SP_ECO_DIR)/place
 SP_ECO_ROUTE_DIR := $(SP_ECO_DIR)/route
+SP_ECO_FLOW := flow/$(SP_ECO_NAME)
 
 .PHONY: sp-eco-place sp-eco-cts sp-eco-route
 
@@ -162,12 +166,14 @@ $(SP_ECO_PLACE_DIR)/2_global.odb: export SPARE_CLOCKS := clk_core clk_reg
 
 sp-eco-place: $(SP_ECO_PLACE_DIR)/3_detail.odb
 
-$(SP_ECO_ROUTE_DIR)/4_cts.sha: $(SP_ECO_PLACE_DIR)/3_detail.odb $(SP_TOP_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl \
+# The spare top's tree with its repair of clock nets near the transition
+# limit tightened (flow/propagation_emulator_900_metal_eco/cts.tcl)
+$(SP_ECO_ROUTE_DIR)/4_cts.sha: $(SP_ECO_PLACE_DIR)/3_detail.odb $(SP_ECO_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl \
 	flow/spare/restitch.tcl $(SP_TOP_BACKEND)
 $(SP_ECO_ROUTE_DIR)/4_cts.odb: $(SP_ECO_ROUTE_DIR)/4_cts.sha
 	$(layout_stage)
 	@cat $(SP_ECO_REPORTS)/4_cts_summary.rpt $(SP_ECO_REPORTS)/4_cts_clock_tree.rpt
-$(SP_ECO_ROUTE_DIR)/4_cts.odb: SCRIPT := $(SP_TOP_FLOW)/cts.tcl
+$(SP_ECO_ROUTE_DIR)/4_cts.odb: SCRIPT := $(SP_ECO_FLOW)/cts.tcl
 $(SP_ECO_ROUTE_DIR)/4_cts.odb: STAGE_IN := $(SP_ECO_PLACE_DIR)/3_detail
 
 sp-eco-cts: $(SP_ECO_ROUTE_DIR)/4_cts.odb
