@@ -220,11 +220,14 @@ estimate_parasitics -placement
 # The spare flops add 172 sinks to the tree, and the net above the hub's
 # leaves, with 19 leaf buffers, reached 63 ps at their inputs. A net whose
 # edges come within a sixth of the 60 ps limit on the placement's wire
-# estimate gets a stronger driver, or is split once its driver is the
-# strongest, the copy standing halfway between the driver and the loads it
-# takes. With the spare top's 54 ps, three rounds and the copy at its loads,
-# release 1.6's layout of this top left the copy's input at 80.2 ps on the
-# routed wires.
+# estimate gets a stronger driver, or, once its driver is the strongest, a
+# repeater of the same size halfway between the driver and the farther half
+# of its loads, which the repeater then drives. The spare top's repair puts
+# a copy of the driver on the driver's input net at those loads instead: on
+# release 1.6's layout of this top that left the copy's input at 80.2 ps on
+# the routed wires, and 80.1 ps with the copy halfway, since the input net
+# then ran 168 um from an inverter that no size of the list replaces. A net
+# with a single load is left alone, as in the derivative.
 proc split_clock_net {net driver} {
     global block
     set loads {}
@@ -248,12 +251,12 @@ proc split_clock_net {net driver} {
     set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split[incr ::split_count]]
     set copy_net [odb::dbNet_create $block [$net getName]_split$::split_count]
     $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
     foreach load $far {
         [lindex $load 0] disconnect
         [lindex $load 0] connect $copy_net
     }
+    [$copy findITerm A] connect $net
+    [$copy findITerm Y] connect $copy_net
     set far_x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
     set far_y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
     $copy setLocation [expr {($far_x + $driver_x) / 2}] [expr {($far_y + $driver_y) / 2}]
@@ -279,7 +282,7 @@ for {set round 0} {$round < 6} {incr round} {
                 set worst [expr {max($worst, [get_property $pin slew_max])}]
             }
         }
-        if {$driver eq "NULL" || $worst <= 50.0} {
+        if {$driver eq "NULL" || $worst <= 50.0 || [llength [$net getITerms]] < 3} {
             continue
         }
         set size [lsearch $stronger [string map {_ASAP7_75t_L {}} [[$driver getMaster] getName]]]
