@@ -114,20 +114,20 @@ propagation_emulator_900,wire_length_um,237040
 propagation_emulator_900_metal_eco,bench_allpass_sections,2
 propagation_emulator_900_metal_eco,bench_channel_rate_msps,225
 propagation_emulator_900_metal_eco,bench_latency_cycles,33
-propagation_emulator_900_metal_eco,cell_area_um2,2259.45
+propagation_emulator_900_metal_eco,cell_area_um2,2260.7
 propagation_emulator_900_metal_eco,core_area_um2,118249
 propagation_emulator_900_metal_eco,die_area_um2,118249
 propagation_emulator_900_metal_eco,excepted_endpoints,6518
 propagation_emulator_900_metal_eco,exceptions,21
-propagation_emulator_900_metal_eco,hold_slack_ns,0.010584
+propagation_emulator_900_metal_eco,hold_slack_ns,0.010097
 propagation_emulator_900_metal_eco,latency_headroom_cycles,3
 propagation_emulator_900_metal_eco,max_delays_ns,18.228
 propagation_emulator_900_metal_eco,period_ns,1.111
-propagation_emulator_900_metal_eco,power_mw,170.02
-propagation_emulator_900_metal_eco,setup_slack_ns,0.082483
+propagation_emulator_900_metal_eco,power_mw,170.073
+propagation_emulator_900_metal_eco,setup_slack_ns,0.079659
 propagation_emulator_900_metal_eco,synth_cells,7192
 propagation_emulator_900_metal_eco,timed_endpoints,10250
-propagation_emulator_900_metal_eco,wire_length_um,248394
+propagation_emulator_900_metal_eco,wire_length_um,246263
 propagation_emulator_900_spare,bench_allpass_sections,2
 propagation_emulator_900_spare,bench_channel_rate_msps,225
 propagation_emulator_900_spare,bench_latency_cycles,33
@@ -165,17 +165,17 @@ propagation_emulator_eco1,wire_length_um,235608
 propagation_emulator_lp1,bench_allpass_sections,2
 propagation_emulator_lp1,bench_channel_rate_msps,200
 propagation_emulator_lp1,bench_latency_cycles,33
-propagation_emulator_lp1,cell_area_um2,2047.82
+propagation_emulator_lp1,cell_area_um2,2046.17
 propagation_emulator_lp1,core_area_um2,118249
 propagation_emulator_lp1,die_area_um2,118249
 propagation_emulator_lp1,excepted_endpoints,5852
 propagation_emulator_lp1,exceptions,21
-propagation_emulator_lp1,hold_slack_ns,0.010117
+propagation_emulator_lp1,hold_slack_ns,0.010204
 propagation_emulator_lp1,latency_headroom_cycles,3
 propagation_emulator_lp1,max_delays_ns,18.575
 propagation_emulator_lp1,period_ns,1.25
-propagation_emulator_lp1,power_mw,153.246
-propagation_emulator_lp1,setup_slack_ns,0.126224
+propagation_emulator_lp1,power_mw,153.354
+propagation_emulator_lp1,setup_slack_ns,0.113141
 propagation_emulator_lp1,synth_cells,7326
 propagation_emulator_lp1,timed_endpoints,9584
-propagation_emulator_lp1,wire_length_um,243004
+propagation_emulator_lp1,wire_length_um,242125
