@@ -469,3 +469,13 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 1,284.3
      - 9,910
+   * - :doc:`release_1_6_reset_ack`
+     - top, the three delivered tops
+     - mended register port, each top laid out again to GDS, SIGNOFF PASS with ``--record`` for all three
+     - 113.1, 79.7 and 42.9
+     - 0
+     - 10.2, 10.1 and 9.8
+     - 0
+     - 0
+     - 2,046.2, 2,260.7 and 1,277.5
+     - 16,524, 17,765 and 9,861
