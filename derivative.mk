@@ -159,7 +159,7 @@ $(DV_PLACE_DIR)/3_detail.odb: STAGE_IN := $(DV_PLACE_DIR)/2_global
 
 dv-place: $(DV_PLACE_DIR)/3_detail.odb
 
-$(DV_ROUTE_DIR)/4_cts.sha: $(DV_PLACE_DIR)/3_detail.odb $(DV_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl \
+$(DV_ROUTE_DIR)/4_cts.sha: $(DV_PLACE_DIR)/3_detail.odb $(DV_FLOW)/cts.tcl $(TOP_FLOW)/clock_copy.tcl $(GROUP_FLOW)/scan_restitch.tcl \
 	flow/spare/restitch.tcl $(DV_BACKEND)
 $(DV_ROUTE_DIR)/4_cts.odb: $(DV_ROUTE_DIR)/4_cts.sha
 	$(layout_stage)

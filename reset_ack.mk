@@ -93,7 +93,8 @@ lp-top-place: $(LP_TOP_PLACE_DIR)/3_detail.odb
 
 # The release 1.0 top's tree with the repair of clock nets near the
 # transition limit (flow/propagation_emulator_lp1/cts.tcl)
-$(LP_TOP_ROUTE_DIR)/4_cts.sha: $(LP_TOP_PLACE_DIR)/3_detail.odb $(LP_TOP_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl $(LP_TOP_BACKEND)
+$(LP_TOP_ROUTE_DIR)/4_cts.sha: $(LP_TOP_PLACE_DIR)/3_detail.odb $(LP_TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_copy.tcl \
+	$(GROUP_FLOW)/scan_restitch.tcl $(LP_TOP_BACKEND)
 $(LP_TOP_ROUTE_DIR)/4_cts.odb: $(LP_TOP_ROUTE_DIR)/4_cts.sha
 	$(layout_stage)
 	@cat $(LP_REPORTS_TOP)/4_cts_summary.rpt $(LP_REPORTS_TOP)/4_cts_clock_tree.rpt
@@ -168,7 +169,7 @@ sp-eco-place: $(SP_ECO_PLACE_DIR)/3_detail.odb
 
 # The spare top's tree with its repair of clock nets near the transition
 # limit tightened (flow/propagation_emulator_900_metal_eco/cts.tcl)
-$(SP_ECO_ROUTE_DIR)/4_cts.sha: $(SP_ECO_PLACE_DIR)/3_detail.odb $(SP_ECO_FLOW)/cts.tcl $(GROUP_FLOW)/scan_restitch.tcl \
+$(SP_ECO_ROUTE_DIR)/4_cts.sha: $(SP_ECO_PLACE_DIR)/3_detail.odb $(SP_ECO_FLOW)/cts.tcl $(TOP_FLOW)/clock_copy.tcl $(GROUP_FLOW)/scan_restitch.tcl \
 	flow/spare/restitch.tcl $(SP_TOP_BACKEND)
 $(SP_ECO_ROUTE_DIR)/4_cts.odb: $(SP_ECO_ROUTE_DIR)/4_cts.sha
 	$(layout_stage)

@@ -4,6 +4,7 @@ read_db $::env(STAGE_IN).odb
 source flow/propagation_emulator/corners.tcl
 source flow/channel_group/clock_nets.tcl
 source flow/propagation_emulator/clock_arrival.tcl
+source flow/propagation_emulator/clock_copy.tcl
 source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
@@ -236,8 +237,7 @@ proc split_clock_net {net driver} {
     }
     set far_x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
     set far_y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
-    $copy setLocation $far_x $far_y
-    $copy setPlacementStatus PLACED
+    place_clock_copy $copy $far_x $far_y
     return [llength $far]
 }
 

@@ -6,6 +6,7 @@ read_db $::env(STAGE_IN).odb
 source flow/propagation_emulator/corners.tcl
 source flow/channel_group/clock_nets.tcl
 source flow/propagation_emulator/clock_arrival.tcl
+source flow/propagation_emulator/clock_copy.tcl
 source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
@@ -222,12 +223,11 @@ estimate_parasitics -placement
 # edges come within a sixth of the 60 ps limit on the placement's wire
 # estimate gets a stronger driver, or, once its driver is the strongest, a
 # repeater of the same size halfway between the driver and the farther half
-# of its loads, which the repeater then drives. The spare top's repair puts
-# a copy of the driver on the driver's input net at those loads instead: on
-# release 1.6's layout of this top that left the copy's input at 80.2 ps on
-# the routed wires, and 80.1 ps with the copy halfway, since the input net
-# then ran 168 um from an inverter that no size of the list replaces. A net
-# with a single load is left alone, as in the derivative.
+# of its loads, which the repeater then drives, clear of the cells of the
+# nets it joins (clock_copy.tcl). A copy of the driver on the driver's input
+# net, as in the spare top's repair, does not serve here: that input net
+# runs up to 168 um from an inverter that no size of the list replaces. A
+# net with a single load is left alone, as in the derivative.
 proc split_clock_net {net driver} {
     global block
     set loads {}
@@ -259,8 +259,7 @@ proc split_clock_net {net driver} {
     [$copy findITerm Y] connect $copy_net
     set far_x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
     set far_y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
-    $copy setLocation [expr {($far_x + $driver_x) / 2}] [expr {($far_y + $driver_y) / 2}]
-    $copy setPlacementStatus PLACED
+    place_clock_copy $copy [expr {($far_x + $driver_x) / 2}] [expr {($far_y + $driver_y) / 2}]
     return [llength $far]
 }
 

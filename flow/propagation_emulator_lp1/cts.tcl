@@ -6,6 +6,7 @@ read_db $::env(STAGE_IN).odb
 source flow/propagation_emulator/corners.tcl
 source flow/channel_group/clock_nets.tcl
 source flow/propagation_emulator/clock_arrival.tcl
+source flow/propagation_emulator/clock_copy.tcl
 source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
@@ -170,10 +171,10 @@ estimate_parasitics -placement
 # A net whose edges come within a sixth of the 60 ps limit on the placement's
 # wire estimate gets a stronger driver, or is split once its driver is the
 # strongest, the copy standing halfway between the driver and the loads it
-# takes. Without this step a layout of release 1.6 left 62.1 ps at the
-# inputs of five leaf buffers 70 um north of their BUFx16f driver; with the
-# derivative's 54 ps, three rounds and the copy at its loads, the copy's
-# input was left at 63.7 ps on the routed wires.
+# takes, clear of the cells of the nets it joins (clock_copy.tcl). Six
+# rounds at a sixth of the limit keep the routed tree under it at the slow
+# corner; the derivative's three rounds at 54 ps, with the copy at its
+# loads, do not on this top.
 proc split_clock_net {net driver} {
     global block
     set loads {}
@@ -205,8 +206,7 @@ proc split_clock_net {net driver} {
     }
     set far_x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
     set far_y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
-    $copy setLocation [expr {($far_x + $driver_x) / 2}] [expr {($far_y + $driver_y) / 2}]
-    $copy setPlacementStatus PLACED
+    place_clock_copy $copy [expr {($far_x + $driver_x) / 2}] [expr {($far_y + $driver_y) / 2}]
     return [llength $far]
 }
 
