@@ -167,6 +167,38 @@ model with one arc 30 ps slower, a top streamed without the partition's
 layout, an abstract one row too tall, an SDC whose reference register is
 gone, and own checks that failed or predate the layout.
 
+Release 1.6
+-----------
+
+The views of the three release 1.6 tops were written from their final
+layouts of commit 9d86fb7 in the working tree, each after its sign-off run
+on the same final DEF, so that the SPEF of each corner is that run's
+extraction, and read back:
+
+=====================================  ===========================  ==================================
+target, folder                         levels                       result
+- ``make handoff handoff-check`` (``build/handoff/``):
+  ``channel_group_lp1`` and ``propagation_emulator_lp1``. Every read-back
+  passed, own checks 27 passed; models against the routed layouts within
+  4.62 ps late and 0.28 ps early (partition) and 7.47 ps and 0.52 ps (top).
+- ``make handoff-spare`` (``build/handoff_spare/``):
+  ``channel_group_900_spare`` and ``propagation_emulator_900_metal_eco``.
+  Every read-back passed, own checks 27 passed; models within 4.40 ps late
+  and 0.23 ps early (partition) and 6.91 ps and 0.59 ps (top).
+- ``make handoff-16`` (``build/handoff_16/``): ``channel_group_lp1`` and
+  ``propagation_emulator_16``. Every read-back passed, own checks 27
+  passed; models within 4.62 ps and 0.28 ps (partition) and 5.91 ps and
+  0.67 ps (top).
+
+The tolerances are 10 ps late and 2 ps early, as above. The 32-channel
+top's views replace those of its earlier layout in ``build/handoff/``; its
+clock-trunk layer report there shows trunk wire on M6 and M7 only. The
+spare partition's clock reports were written again by its own checks
+(``check-sp-clock-layers``, ``check-sp-clock-slew``) before its hand-off,
+since the working tree no longer held them (trunk on M5 and M6 only,
+47.9 ps at SS), and the 900 MHz top's by ``check-sp-eco-clock-layers`` and
+``check-sp-eco-clock-slew`` (M6 and M7 only, 58.2 ps at SS).
+
 Open points
 -----------
 

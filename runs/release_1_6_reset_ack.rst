@@ -141,8 +141,8 @@ mended in the flow before the final sign-off:
   0.6 um of M2 outside pin access on the trunk net
   ``clknet_4_5_0_clock_late_out``, whose BUFx4f driver stands beside two of
   its three loads, one of them a copy that the repair made. No further
-  layout was made for it in this round; it stays open (README, "Release
-  1.6").
+  layout was made for it in this round; the next layout mended it (run
+  record "Release 1.6: the 32-channel top's clock trunk on M6 and M7").
 - The 900 MHz top's first layout passed sign-off (31 passed, setup
   +82.5 ps, hold +10.6 ps, 170.02 mW) but failed the own clock transition
   check with 80.2 ps at SS at the input of
@@ -252,7 +252,7 @@ On the final layouts, in the working tree:
   memory wrappers' comparison (400,000 cycles each, no difference) and
   proof, and the view comparison's test pass. The top's trunk layer check
   fails: 0.6 um of M2 outside pin access on ``clknet_4_5_0_clock_late_out``
-  (above).
+  (above; mended in the next layout).
 - 900 MHz top (``make own-checks-metal-eco``): all pass. Scan shift through the top's 18 chains
   and the partition's 2, reset check 30 of 30, flat timing setup +24.4 ps
   (SS) and hold +7.9 ps (FF) at worst, SLVT 0.90% of the top and 1.28% of

@@ -479,3 +479,23 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 2,046.2, 2,260.7 and 1,277.5
      - 16,524, 17,765 and 9,861
+   * - :doc:`release_1_6_trunk_layers`
+     - top, 32 channels
+     - tree stage to GDS with the copy placement, trunk on M6 and M7 only, clock transition 59.7 ps at SS, SIGNOFF PASS with ``--record``
+     - 132.7
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 2,041.6
+     - 16,456
+   * - :doc:`make_signoff_release_1_6`
+     - both, releases 1.0 to 1.6, commit 9d86fb7
+     - clean checkout to GDS, all layouts byte for byte, SIGNOFF PASS for all eleven configurations with the lock, every release's own scripts passed
+     - 132.7 (32-channel top)
+     - 0
+     - 10.2 (32-channel top)
+     - 0
+     - 0
+     - 2,041.6 (32-channel top)
+     - 16,456 (32-channel top)
