@@ -175,8 +175,6 @@ layouts of commit 9d86fb7 in the working tree, each after its sign-off run
 on the same final DEF, so that the SPEF of each corner is that run's
 extraction, and read back:
 
-=====================================  ===========================  ==================================
-target, folder                         levels                       result
 - ``make handoff handoff-check`` (``build/handoff/``):
   ``channel_group_lp1`` and ``propagation_emulator_lp1``. Every read-back
   passed, own checks 27 passed; models against the routed layouts within

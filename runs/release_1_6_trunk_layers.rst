@@ -65,6 +65,7 @@ The layout
 One new layout of the 32-channel top, from the tree stage on (commit
 9d86fb7, ``make lp-top`` on four threads; final DEF sha256 fef5f940). The
 hold ECO in both modes added or resized 282 cells and routed 552 nets again.
+
 .. image:: propagation_emulator_lp1.png
    :width: 600
 
