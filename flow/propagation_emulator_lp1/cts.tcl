@@ -170,11 +170,16 @@ estimate_parasitics -placement
 # Clock nets near the transition limit
 # A net whose edges come within a sixth of the 60 ps limit on the placement's
 # wire estimate gets a stronger driver, or is split once its driver is the
-# strongest, the copy standing halfway between the driver and the loads it
-# takes, clear of the cells of the nets it joins (clock_copy.tcl). Six
-# rounds at a sixth of the limit keep the routed tree under it at the slow
-# corner; the derivative's three rounds at 54 ps, with the copy at its
-# loads, do not on this top.
+# strongest and it has two loads or more, the copy standing halfway between
+# the driver and the loads it takes, clear of the cells of the nets it joins
+# (clock_copy.tcl). The hand-built buffers above are only sized: their
+# topology sets the partitions' arrivals, and a copy of the port buffer would
+# load the port's own net, which no round can repair. Each round ends with the
+# placement legalised, and the next round judges every net again where its
+# cells then stand: the nets that feed a copy too, which the legaliser can
+# move far from the point asked for where the rows there are full. The rounds
+# go on until one finds nothing to repair; the stage stops if a twelfth round
+# still does.
 proc split_clock_net {net driver} {
     global block
     set loads {}
@@ -212,38 +217,60 @@ proc split_clock_net {net driver} {
 
 set split_count 0
 set stronger {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-for {set round 0} {$round < 6} {incr round} {
+set max_rounds 12
+for {set round 1} {1} {incr round} {
     estimate_parasitics -placement
+    set repaired 0
+    set copies [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
         set worst 0.0
         set driver NULL
+        set load_count 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             } else {
                 set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
                 set worst [expr {max($worst, [get_property $pin slew_max])}]
+                incr load_count
             }
         }
-        if {$driver eq "NULL" || $worst <= 50.0 || [llength [$net getITerms]] < 3} {
+        if {$driver eq "NULL" || $worst <= 50.0} {
             continue
         }
         set size [lsearch $stronger [string map {_ASAP7_75t_L {}} [[$driver getMaster] getName]]]
         if {$size >= 0 && $size < [llength $stronger] - 1} {
             set master [[ord::get_db] findMaster [lindex $stronger $size+1]_ASAP7_75t_L]
-            puts [format "cts: %s drives %s at %.1f ps, now %s" [$driver getName] [$net getName] $worst [$master getName]]
+            puts [format "cts: round %d: %s drives %s at %.1f ps, now %s" $round [$driver getName] [$net getName] $worst [$master getName]]
             $driver swapMaster $master
-        } elseif {$size == [llength $stronger] - 1} {
+            incr repaired
+        } elseif {$size == [llength $stronger] - 1 && $load_count >= 2 && ![string match clock_* [$driver getName]]} {
             set moved [split_clock_net $net $driver]
-            puts [format "cts: %s drives %s at %.1f ps, %d loads moved to a copy" [$driver getName] [$net getName] $worst $moved]
+            set copy [$block findInst [$driver getName]_split$::split_count]
+            dict set copies [$copy getName] [$copy getLocation]
+            puts [format "cts: round %d: %s drives %s at %.1f ps, %d loads moved to a copy" $round [$driver getName] [$net getName] $worst $moved]
+            incr repaired
+        } else {
+            puts [format "cts: round %d: %s (%s) drives %s at %.1f ps and stays as it is" $round [$driver getName] [[$driver getMaster] getName] [$net getName] $worst]
         }
     }
+    global_connect
+    detailed_placement
+    dict for {name location} $copies {
+        lassign $location x y
+        lassign [[$block findInst $name] getLocation] legal_x legal_y
+        puts [format "cts: round %d: legalisation moved %s by %.1f um" $round $name [expr {hypot($legal_x - $x, $legal_y - $y) / $dbu}]]
+    }
+    if {!$repaired} {
+        break
+    }
+    if {$round == $max_rounds} {
+        error "cts: clock nets still over 50 ps after $max_rounds rounds of repair"
+    }
 }
-global_connect
-detailed_placement
 estimate_parasitics -placement
 
 # Partition pins within a few ps of each other
