@@ -179,6 +179,12 @@ extraction, and read back:
   ``channel_group_lp1`` and ``propagation_emulator_lp1``. Every read-back
   passed, own checks 27 passed; models against the routed layouts within
   4.62 ps late and 0.28 ps early (partition) and 7.47 ps and 0.52 ps (top).
+  The 32-channel top's views were written again from its layout of commit
+  7a9a300 (final DEF sha256 6e78af9d), after its sign-off run on that DEF
+  (run record "Release 1.6: the 32-channel top's clock transition"): every
+  read-back passed, own checks 27 passed, models within 4.62 ps and 0.28 ps
+  (partition) and 7.40 ps and 0.53 ps (top); its clock reports there read
+  48.4 ps at SS and trunk wire on M6 and M7 only.
 - ``make handoff-spare`` (``build/handoff_spare/``):
   ``channel_group_900_spare`` and ``propagation_emulator_900_metal_eco``.
   Every read-back passed, own checks 27 passed; models within 4.40 ps late

@@ -89,7 +89,9 @@ own scripts on it (``make own-checks-lp1``):
 The worst clock transition is 0.3 ps under the limit. It is the input of
 the copy ``split6``, 70 um north of its BUFx4f driver: the repair judges each
 net on the placement's wire estimate at 50 ps, and this net reads under
-that there. It passes; the margin is listed as a weakness in the README.
+that there. It passed here, and another extraction read it 0.09 ps over the
+limit; the repair was mended after this run (run record "Release 1.6: the
+32-channel top's clock transition").
 
 Sign-off
 --------

@@ -489,6 +489,16 @@ macros or partitions. Overflow is that of the last global placement.
      - 0
      - 2,041.6
      - 16,456
+   * - :doc:`release_1_6_clock_transition`
+     - top, 32 channels
+     - tree stage to GDS with the repair judged on the legalised placement, clock transition 48.4 ps at SS, SIGNOFF PASS with ``--record``
+     - 96.4
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 2,052.0
+     - 16,552
    * - :doc:`make_signoff_release_1_6`
      - both, releases 1.0 to 1.6, commit 9d86fb7
      - clean checkout to GDS, all layouts byte for byte, SIGNOFF PASS for all eleven configurations with the lock, every release's own scripts passed

@@ -165,17 +165,17 @@ propagation_emulator_eco1,wire_length_um,235608
 propagation_emulator_lp1,bench_allpass_sections,2
 propagation_emulator_lp1,bench_channel_rate_msps,200
 propagation_emulator_lp1,bench_latency_cycles,33
-propagation_emulator_lp1,cell_area_um2,2041.58
+propagation_emulator_lp1,cell_area_um2,2052.02
 propagation_emulator_lp1,core_area_um2,118249
 propagation_emulator_lp1,die_area_um2,118249
 propagation_emulator_lp1,excepted_endpoints,5852
 propagation_emulator_lp1,exceptions,21
-propagation_emulator_lp1,hold_slack_ns,0.010223
+propagation_emulator_lp1,hold_slack_ns,0.010022
 propagation_emulator_lp1,latency_headroom_cycles,3
 propagation_emulator_lp1,max_delays_ns,18.575
 propagation_emulator_lp1,period_ns,1.25
-propagation_emulator_lp1,power_mw,153.343
-propagation_emulator_lp1,setup_slack_ns,0.132734
+propagation_emulator_lp1,power_mw,153.348
+propagation_emulator_lp1,setup_slack_ns,0.096408
 propagation_emulator_lp1,synth_cells,7326
 propagation_emulator_lp1,timed_endpoints,9584
-propagation_emulator_lp1,wire_length_um,242101
+propagation_emulator_lp1,wire_length_um,242473
